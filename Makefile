@@ -9,7 +9,7 @@ SHELL := /bin/bash
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan pdn scan place cts route final check-routed scan-sim scan-sim-test abstract slice top times check-floorplan test-floorplan early flow-ci picture \
+.PHONY: synth floorplan pdn scan place cts route eco final handoff signoff check-routed scan-sim scan-sim-test abstract slice top times check-floorplan test-floorplan early flow-ci picture \
   ci ci-function ci-flow function-vru_slice function-vru xreset model FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -17,6 +17,7 @@ OPENROAD = openroad -threads $(THREADS) -no_init -exit
 place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -59,6 +60,7 @@ scan_inputs = flow/scan.tcl $(ROUTE_COMMON)
 place_inputs = flow/place.tcl flow/report.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pins.tcl)
 cts_inputs = flow/cts.tcl $(ROUTE_COMMON)
 route_inputs = flow/route.tcl $(ROUTE_COMMON)
+eco_inputs = flow/eco.tcl $(ROUTE_COMMON)
 final_inputs = flow/final.tcl $(ROUTE_COMMON)
 abstract_inputs = flow/abstract.tcl flow/views.tcl $(ROUTE_COMMON)
 
@@ -120,8 +122,12 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(BUILD)/stamps/cts.sum
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/route.sum
 	$(call openroad_stage,route)
 
+# repair on extracted parasitics, rerouting only what it touched
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/stamps/eco.sum
+	$(call openroad_stage,eco)
+
 # final database, netlist, parasitics of each corner and GDS
-$(BUILD)/8_final.odb: $(BUILD)/7_route.odb $(BUILD)/stamps/final.sum
+$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb $(BUILD)/stamps/final.sum
 	$(call openroad_stage,final)
 
 # views of the latest database, each corner in a session of its own; the routed database's views
@@ -187,6 +193,40 @@ xreset:
 # protocol models, outside CI (rumur)
 model:
 	bash formal/run.sh
+
+# hand-off views of a routed level, gathered in one folder
+HANDOFF = build/handoff/$(LEVEL)
+handoff: final abstract
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/8_final.gds $(BUILD)/8_final.v $(BUILD)/$(LEVEL).lef $(HANDOFF)/
+	for corner in $(CORNERS); do \
+	  cp $(BUILD)/$(LEVEL)_$$corner.lib $(HANDOFF)/; \
+	  cp $(BUILD)/8_final_$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; \
+	done
+	cp $(SDC) $(HANDOFF)/
+	if [ -f $(BUILD)/pin_order.txt ]; then cp $(BUILD)/pin_order.txt $(HANDOFF)/; fi
+
+# every level from its sources to GDS, the sign-off command on each, and the project's own checks. A failing
+# step does not stop the others; the target fails at the end if any did
+SIGNOFF_STEPS = \
+  "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice handoff" \
+  "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice check-routed" \
+  "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice scan-sim" \
+  "signoff run signoff/vru_slice.toml -j $(THREADS) --out build/signoff/vru_slice" \
+  "$(MAKE) LEVEL=vru BUILD=build/vru handoff" \
+  "$(MAKE) LEVEL=vru BUILD=build/vru check-routed" \
+  "$(MAKE) LEVEL=vru BUILD=build/vru scan-sim" \
+  "signoff run signoff/vru.toml -j $(THREADS) --out build/signoff/vru" \
+  "$(MAKE) flat-timing" \
+  "$(MAKE) xreset"
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if ! bash -c "$$step"; then echo "FAILED: $$step"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # CI: the function track and the flow track side by side
 ci:

@@ -7,10 +7,11 @@ set clock_vt [lindex $cell_vts 0]
 # register file clock pins
 # the tree builder gives macros a tree of their own, which arrives well apart from the flops, so the register
 # files leave the clock net here and join the register tree once it is built
+# hardened blocks stay on the tree, which reads their insertion delay from their timing views
 set clock_nets {}
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $macros} {
     lappend clock_nets [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
   }
 }
@@ -18,7 +19,7 @@ set macro_clocks {}
 foreach net [lsort -unique $clock_nets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] in $macros} {
       dict lappend macro_clocks [$inst getName] [[$iterm getMTerm] getName]
       $iterm disconnect
     }
@@ -33,8 +34,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -root_buf BUFx16f_ASAP7_75t_$clock_vt
 
 # register files onto the register tree
-# each gets a buffer of its own beside the leaf buffer of its nearest flop, fed from the same net, so it is
-# clocked at the leaves' depth. its two clock pins would load a leaf net as much as a hundred flops do
+# each clock pin gets a buffer of its own near the leaf buffer of the nearest flop, fed from the same net, so
+# it is clocked at the leaves' depth. a pin loads 25 fF, and one buffer for both pins was the worst spot of the
+# slice's IR drop, so the buffers stand apart, each under a vertical strap of the grid
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -45,36 +47,61 @@ foreach pin [all_registers -clock_pins] {
   lassign [$iterm getAvgXY] found x y
   lappend sinks [list $x $y $iterm]
 }
-set macro_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_vt]
+
+set strap_layer [[ord::get_db_tech] findLayer M5]
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box getTechLayer] eq $strap_layer && [$box getDY] > [$box getDX]} {
+      lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set straps [lsort -integer -unique $straps]
+if {![llength $straps]} {
+  error "no vertical VDD straps on M5 to place the register file clock buffers under"
+}
+
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
+set buffer_width [$macro_buffer getWidth]
 set index 0
 dict for {name terms} $macro_clocks {
   set macro [$block findInst $name]
-  lassign [[$macro findITerm [lindex $terms 0]] getAvgXY] found pin_x pin_y
-  set nearest {}
-  foreach sink $sinks {
-    lassign $sink x y iterm
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $x $y $iterm]
-    }
-  }
-  lassign $nearest distance x y flop_clock
-  set leaf [[[$flop_clock getNet] getFirstOutput] getInst]
-  set feed [[$leaf findITerm A] getNet]
-
-  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
   foreach term $terms {
-    [$macro findITerm $term] connect $net
+    set macro_pin [$macro findITerm $term]
+    lassign [$macro_pin getAvgXY] found pin_x pin_y
+    set nearest {}
+    foreach sink $sinks {
+      lassign $sink x y iterm
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y $iterm]
+      }
+    }
+    lassign $nearest distance x y flop_clock
+    set leaf [[[$flop_clock getNet] getFirstOutput] getInst]
+    set feed [[$leaf findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $macro_pin connect $net
+
+    set target_x [expr {($x + $pin_x) / 2}]
+    set strap_x [lindex $straps 0]
+    foreach candidate $straps {
+      if {abs($candidate - $target_x) < abs($strap_x - $target_x)} {
+        set strap_x $candidate
+      }
+    }
+    $buffer setLocation [expr {$strap_x - $buffer_width / 2}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%-50s %-5s fed beside %-24s %6.1f um from its nearest flop" $name $term [$leaf getName] \
+      [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+    incr index
   }
-  $buffer setLocation [expr {round(($x + $pin_x) / 2.0)}] [expr {round(($y + $pin_y) / 2.0)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%-50s beside %-24s %6.1f um from its nearest flop" $name [$leaf getName] \
-    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
-  incr index
 }
 global_connect
 detailed_placement
@@ -97,7 +124,17 @@ foreach port $test_ports {
 
 # timing repair
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+if {[info exists hold_buffer_percent]} {
+  # a bounded repair stops with RSZ-0060 at its limit, and the misses left are reported below
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at $hold_buffer_percent% new buffers"
+  }
+} else {
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

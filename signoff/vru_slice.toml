@@ -22,6 +22,11 @@ model = ["tb/models/fakeregfile_32x46.sv", "tb/models/vru_regfile_model.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv", "tb/models/vru_regfile_model.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["vret_data[32]", "vret_data[33]", "vret_data[73]", "vret_data[112]"]
+reason = "the two low bits of lane k's slot field are k itself, or 0 on an empty lane, so the bits that are 0 in k are always 0"
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -62,3 +62,11 @@ set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 set place_density 0.70
+
+# the spine's gated branches leave about 60 ps of skew between neighbouring registers at the fast corner, and
+# a full hold repair ran past the resizer's limit of 20% new buffers, so it is bounded at a tenth
+set hold_buffer_percent 10
+
+# the slices' clock pin is on M4, and in MX and R180 its centre falls 4 nm off the top's M4 tracks, so a via
+# from M5 found no access point (DRT-0073). the top's clock nets may therefore use M4
+set clock_layers M4-M6

@@ -46,6 +46,15 @@ module vru_spine_vertex_queue (
 
   assign arriving_end = vret_data[39] || vret_data[79] || vret_data[119] || vret_data[159];
 
+  // slot bits that are 0 on every lane
+  // lane k's slot ends in k, or is 0 on an empty lane, so these four bits never change and are not stored.
+  // stored, they would be registers without a timed path once the slice is hardened
+  localparam logic [159:0] ZERO_SLOT_BITS = (160'b1 << 32) | (160'b1 << 33) | (160'b1 << 73) | (160'b1 << 112);
+
+  logic [159:0] arriving_beat;
+
+  assign arriving_beat = vret_data & ~ZERO_SLOT_BITS;
+
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic         gated_clk;
     logic [159:0] beat;
@@ -59,7 +68,7 @@ module vru_spine_vertex_queue (
     );
 
     always_ff @(posedge gated_clk) begin
-      beat <= vret_data;
+      beat <= arriving_beat;
       beat_end <= arriving_end;
     end
 

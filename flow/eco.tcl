@@ -1,0 +1,92 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_design $build/7_route.odb
+source flow/report.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# global routes of every net, which the incremental route after the repair starts from
+if {![info exists clock_layers]} {
+  set clock_layers M5-M6
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+pin_access
+global_route -allow_congestion
+
+# extracted parasitics, as sign-off reads them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  write_spef $build/7_eco_$corner.spef
+  read_spef -corner $corner $build/7_eco_$corner.spef
+}
+report_timing_summary $build/reports/7_eco_pre_repair
+
+# the repair also sees the shift paths, so the scan controls are free
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "extracted worst slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # setup is repaired by sizing and threshold swaps alone. moves that add or remove buffers build their
+  # wire trees from global routes, which fail on nets with detailed wires (RSZ-0074)
+  remove_fillers
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  repair_timing -hold -hold_margin 5
+  global_route -start_incremental
+  detailed_placement
+
+  # every net on a new, resized or moved cell is routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets routed again: [dict size $touched]"
+  global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
+
+  detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  set fillers {}
+  foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  set markers [detailed_route_num_drvs]
+  puts "router markers $markers"
+  if {$markers} {
+    write_db $build/7_eco_failed.odb
+    error "$markers routing violations remain after the repair, see $build/reports/7_eco_drc.rpt"
+  }
+  if {[check_antennas -report_file $build/reports/7_eco_antennas.txt]} {
+    write_db $build/7_eco_failed.odb
+    error "antenna violations after the repair, see $build/reports/7_eco_antennas.txt"
+  }
+}
+
+report_cells $build/reports/7_eco_cells.txt
+write_db $build/7_eco.odb
