@@ -23,16 +23,23 @@ proc judge {ok message} {
   }
 }
 
+# the top's insertion and skew here run from its clock pin to the slices' clock pins and its own registers;
+# across both levels they are judged by the flat timing check
 set limits [dict get {
   vru_slice {utilization_points 2.0 slvt_pct 35.0 insertion_ps 250.0 skew_ps 100.0}
+  vru {utilization_points {} slvt_pct 35.0 insertion_ps 595.0 skew_ps 100.0}
 } $level]
 
 # utilization of cells and macros over the core, fill and decap aside
 lassign [utilization] used core_area percent
-set lowest [expr {$target_utilization - [dict get $limits utilization_points]}]
-set highest [expr {$target_utilization + [dict get $limits utilization_points]}]
-judge [expr {$percent >= $lowest && $percent <= $highest}] \
-  [format "utilization %.2f%% (%.1f of %.1f um2), %.0f to %.0f%% allowed" $percent $used $core_area $lowest $highest]
+if {[dict get $limits utilization_points] eq ""} {
+  puts [format "ROUTED INFO: utilization %.2f%% (%.1f of %.1f um2), no target at this level" $percent $used $core_area]
+} else {
+  set lowest [expr {$target_utilization - [dict get $limits utilization_points]}]
+  set highest [expr {$target_utilization + [dict get $limits utilization_points]}]
+  judge [expr {$percent >= $lowest && $percent <= $highest}] \
+    [format "utilization %.2f%% (%.1f of %.1f um2), %.0f to %.0f%% allowed" $percent $used $core_area $lowest $highest]
+}
 
 # threshold flavours
 set cells 0

@@ -18,7 +18,7 @@ proc instances_of {master_name} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-# signal pins on horizontal layers as {y_centre track_origin track_step}, in dbu
+# signal pins on horizontal layers as {y_centre track_origin track_step layer_number}, in dbu
 proc horizontal_pins {master} {
   set block [ord::get_db_block]
   set pins {}
@@ -30,7 +30,7 @@ proc horizontal_pins {master} {
         if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
         set grid [$block findTrackGrid $layer]
         lassign [$grid getGridPatternY 0] origin count step
-        lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $origin $step]
+        lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $origin $step [$layer getRoutingLevel]]
       }
     }
   }
@@ -38,21 +38,41 @@ proc horizontal_pins {master} {
 }
 
 # lowest or highest y in [low, high] at which the pins lie closest to their tracks
+# M4 and M6 tracks cannot both be met once a slice is flipped. pins on the lowest layer come first, because
+# the M4 clock pin 4 nm off its track had no access point, while M6 pins 8 nm off were reached
 proc on_track_y {master orientation low high prefer} {
   set height [$master getHeight]
   set flipped [expr {$orientation in {MX R180}}]
   set pins [horizontal_pins $master]
+  set lowest [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 3}]]
   set best {}
   for {set y $low} {$y <= $high} {incr y} {
-    set worst 0
+    set worst_low 0
+    set worst_rest 0
     foreach pin $pins {
-      lassign $pin centre origin step
+      lassign $pin centre origin step level
       set global [expr {$flipped ? $y + $height - $centre : $y + $centre}]
       set off [expr {($global - $origin) % $step}]
-      set worst [expr {max($worst, min($off, $step - $off))}]
+      set off [expr {min($off, $step - $off)}]
+      if {$level == $lowest} {
+        set worst_low [expr {max($worst_low, $off)}]
+      } else {
+        set worst_rest [expr {max($worst_rest, $off)}]
+      }
     }
-    if {![llength $best] || $worst < [lindex $best 1] || ($worst == [lindex $best 1] && $prefer eq "high")} {
-      set best [list $y $worst]
+    set score [list $worst_low $worst_rest]
+    if {![llength $best]} {
+      set better 1
+    } else {
+      lassign [lindex $best 1] best_low best_rest
+      set better [expr {$worst_low < $best_low || ($worst_low == $best_low && $worst_rest < $best_rest)}]
+      set equal [expr {$worst_low == $best_low && $worst_rest == $best_rest}]
+      if {$equal && $prefer eq "high"} {
+        set better 1
+      }
+    }
+    if {$better} {
+      set best [list $y $score]
     }
   }
   return $best
@@ -85,7 +105,7 @@ set window 192
 lassign [on_track_y $slice_master R0 [expr {$core_y1 - $slice_height - $window}] [expr {$core_y1 - $slice_height}] high] \
   north_y north_miss
 lassign [on_track_y $slice_master MX $core_y0 [expr {$core_y0 + $window}] low] south_y south_miss
-puts "slice pins off track by at most $north_miss dbu north and $south_miss dbu south"
+puts "slice pins off track by at most [join $north_miss { and }] dbu north and [join $south_miss { and }] dbu south, lowest layer first"
 
 set slice_sites [dict create \
   u_slice_nw [list $core_x0 $north_y MY] \
