@@ -9,7 +9,7 @@ SHELL := /bin/bash
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan pdn scan place cts route eco final handoff signoff check-routed scan-sim scan-sim-test abstract slice top times check-floorplan test-floorplan early flow-ci picture \
+.PHONY: synth floorplan pdn scan place cts route eco final handoff signoff flat-timing flat-timing-test check-routed scan-sim scan-sim-test abstract slice top times check-floorplan test-floorplan early flow-ci picture \
   ci ci-function ci-flow function-vru_slice function-vru xreset model FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -193,6 +193,14 @@ xreset:
 # protocol models, outside CI (rumur)
 model:
 	bash formal/run.sh
+
+# flat timing of the unit on both levels' routed netlists and parasitics, one sta session per corner
+flat-timing:
+	bash scripts/flat_timing.sh
+
+# the flat timing check on its normal inputs at SS and on three bad ones
+flat-timing-test:
+	bash tests/flat/run_test.sh
 
 # hand-off views of a routed level, gathered in one folder
 HANDOFF = build/handoff/$(LEVEL)

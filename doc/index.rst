@@ -21,3 +21,4 @@ SRAMs in 312.3 x 184.8 um, and it is built for 1.0 GHz in the ASAP7 PDK.
    verification
    design_review
    integration
+   flat_timing

@@ -41,7 +41,16 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # wire trees from global routes, which fail on nets with detailed wires (RSZ-0074)
   remove_fillers
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-  repair_timing -hold -hold_margin 5
+  if {[info exists hold_buffer_percent]} {
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "hold repair stopped at $hold_buffer_percent% new buffers"
+    }
+  } else {
+    repair_timing -hold -hold_margin 5
+  }
   global_route -start_incremental
   detailed_placement
 

@@ -80,3 +80,96 @@ field that the slice ties low and need an allow entry with their reason.
 The IR drop is 0.02 point over at a register file's clock buffer. The
 ``record`` check has no row in a run table of the command's own, which was
 not written. Each miss stands in ``signoff/pending``.
+
+Second routed slice
+-------------------
+
+Run ``slice-route-2``: ``make final LEVEL=vru_slice`` from synthesis after
+three changes that the misses of ``slice-route-1`` called for. The slot
+return's beat select is kept one-hot in flops beside the beat count, since
+decoding the count in front of the 48-way read took about 0.4 ns. Each
+register file clock pin gets its own BUFx12 under a vertical M5 strap, since
+one BUFx24 driving both 25-fF pins was the worst spot of the IR map
+(7.15 mV at ``macro_clock_buffer_1``). The new ``eco`` stage extracts the
+routed slice, repairs setup by sizing and threshold swaps and hold by
+buffers, and reroutes only the nets on cells that changed or moved. Hold
+repair at global route takes a 25-ps margin, because the reroute after
+repair took about 20 ps from the paths that it had fixed.
+
+.. code-block:: text
+
+   7_grt        wns max -24.17   wns min -8.41   (vret_ready to u_vertex.vret_beat[1])
+   7_eco before wns max -18.63   wns min -6.74   (u_compare.write_new to u_staging.code[207])
+   [INFO RSZ-0051] Resized 7 instances: 4 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   nets routed again: 374
+   [INFO DRT-0199]   Number of violations = 0.
+   8_final      wns max 0.00     wns min 0.00     (setup +7.3 ps SS, hold +5.6 ps FF)
+   ROUTED PASS: utilization 55.63% (5041.4 of 9062.1 um2), 52 to 56% allowed
+   ROUTED PASS: clk insertion 224.7 ps at SS, at most 250 ps allowed
+   ROUTED PASS: clk skew 47.8 ps at SS, at most 100 ps allowed
+
+The eco stage's first form failed three ways before this one. Inside an
+incremental global route, and after a full one, the resizer estimated the
+changed nets from global routes and stopped on a net that already had
+detailed wires (RSZ-0074). Without any global route, resizing crashed in the
+router's callback, and placement estimates under the extracted parasitics
+gave EST-0104. Repair without buffering moves, after a full global route,
+runs, so setup is repaired by sizing alone.
+
+The route stage of this run stopped after detailed routing, because the
+route script was edited while the stage ran (the interpreter reads its
+script as it goes). The stage's remaining commands (antenna check, fill,
+reports, database) were run on its saved detailed-route database, which had
+0 violations and 0 antenna violations, and the run went on from the eco
+stage. A clean rebuild runs the stage whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``slice-route-1``
+     - ``slice-route-2``
+   * - setup WNS, SS (ps)
+     - -46.7 (30 endpoints)
+     - +7.3
+   * - hold WNS, FF (ps)
+     - -11.6 (14 endpoints)
+     - +5.6
+   * - routed utilization
+     - 52.2%
+     - 55.6%
+   * - clock insertion, skew at SS (ps)
+     - 230.6, 56.1
+     - 224.7, 47.8
+   * - synthesized cells
+     - 25,428
+     - 25,709
+   * - route and eco stage time
+     - 1,885 s
+     - 2,355 s and 1,124 s
+
+Utilization rose by 3.4 points, mostly from hold buffers at the 25-ps
+margin (+6% of cell area in one repair), and now sits 0.4 point under the
+top of its window. Figures rest on the register files' typical-only views
+and are estimates.
+
+The sign-off command on ``slice-route-2`` (``signoff run
+signoff/vru_slice.toml``, every check, with ``--record`` on the first pass to
+write the run table of the command):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 257 s
+   PASS  ir           2 of 2 items passed, 548 s
+   PASS  drc          3 of 3 items passed, 695 s
+   PASS  mutants      2 of 2 items passed, 720 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... setup_slack_ns=0.007306 hold_slack_ns=0.005559 timed_endpoints=16712 ...
+   SIGNOFF PASS vru_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+IR drop is 0.85% on VDD and 0.86% on VSS against the slice's share of 1%.
+The first pass failed only on the pending rows for slack and IR, under which
+nothing failed any more, and on the record, which it wrote. With those rows
+removed, the second pass gives SIGNOFF PASS. The constant slot bits now have
+their allow entry.

@@ -140,7 +140,7 @@ module vru_tb;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
 
-  // scan held off
+  // scan held off, test mode in one run
   logic scan_enable = 1'b0;
   logic scan_mode = 1'b0;
   logic [19:0] scan_in = '0;
@@ -845,15 +845,24 @@ module vru_tb;
 
   function automatic void check_reset_outputs();
     // outputs keep their values for the two cycles that the synchroniser takes
-    bit window = (!rst_n && rst_low_cycles > 3) || (rst_n && rst_high_cycles <= 3);
-    if (window && !(initial_reset && rst_low_cycles < 8)) begin
+    bit window = ((!rst_n && rst_low_cycles > 3) || (rst_n && rst_high_cycles <= 3)) && !(initial_reset && rst_low_cycles < 8);
+    int release_cycles = 3;
+
+    // in test mode the pin resets the registers at the first edge at which it
+    // is low and releases them at the first edge at which it is high
+    if (scan_mode) begin
+      window = (!rst_n && rst_low_cycles > 1) || (rst_n && rst_high_cycles == 1);
+      release_cycles = 1;
+    end
+
+    if (window) begin
       if (draw_ready) fail("draw_ready is 1 in reset");
       if (l2_arvalid) fail("l2_arvalid is 1 in reset");
       if (l2_rready) fail("l2_rready is 1 in reset");
       if (vtx_valid) fail("vtx_valid is 1 in reset");
       if (conn_valid) fail("conn_valid is 1 in reset");
     end
-    if (rst_n && rst_high_cycles > 3 && !l2_rready) fail("l2_rready is 0 out of reset");
+    if (rst_n && rst_high_cycles > release_cycles && !l2_rready) fail("l2_rready is 0 out of reset");
   endfunction
 
   function automatic void check_stability();
@@ -970,7 +979,7 @@ module vru_tb;
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) cfg_low_cycles++;
     else cfg_low_cycles = 0;
-    if (cfg_low_cycles > 3 && reg_ack) fail("reg_ack is 1 while cfg_rst_n is low");
+    if (cfg_low_cycles > (scan_mode ? 1 : 3) && reg_ack) fail("reg_ack is 1 while cfg_rst_n is low");
     if (cfg_rst_n && reg_ack && !prev_reg_ack && !(reg_req && prev_reg_req)) fail("reg_ack rose without reg_req");
     if (cfg_rst_n && !reg_ack && prev_reg_ack && reg_req && prev_reg_req) fail("reg_ack fell while reg_req was still high");
     if (cfg_rst_n && reg_ack && prev_reg_ack && reg_rdata != prev_reg_rdata) fail("reg_rdata changed while reg_ack was high");
@@ -1052,6 +1061,8 @@ module vru_tb;
                             output logic [31:0] rdata, output bit done, input bit check = 1'b1);
     int waited = 0;
     longint floor_cycle;
+    longint earlier_clear_cycle;
+    int earlier_clear_floor;
     while (reg_busy) @(cfg_tick);
     reg_busy = 1'b1;
     done = 1'b0;
@@ -1072,6 +1083,8 @@ module vru_tb;
     snap_vertex_floor = history_at(vertex_history, floor_cycle, vertices_sent);
     snap_error_floor = history_at(error_history, floor_cycle, error_beats);
     if (write && address == ADDR_CTRL && wdata[0]) ctrl_disabled = 1'b0;
+    earlier_clear_cycle = clear_request_cycle;
+    earlier_clear_floor = clear_floor_errors;
     if (write && address == ADDR_ERROR_COUNT) begin
       clear_request_cycle = cycle;
       clear_floor_errors = snap_error_floor;
@@ -1110,6 +1123,12 @@ module vru_tb;
     if (write && address == ADDR_ERROR_COUNT) begin
       clear_ack_cycle = cycle;
       clear_ack_errors = error_beats;
+
+      // a clear dropped by cfg_rst_n may never have reached the clk domain
+      if (!done && reset_cycle < snap_request_cycle) begin
+        clear_request_cycle = earlier_clear_cycle;
+        clear_floor_errors = earlier_clear_floor;
+      end
     end
     if (done && write && rdata != 0) fail($sformatf("write to address %0d returned reg_rdata %h, not 0", address, rdata));
     if (done && !write && check) check_read(address, rdata);
@@ -1453,15 +1472,9 @@ module vru_tb;
     wait_idle(20000);
   endtask
 
-  task automatic test_reset_clk();
-    logic [31:0] value;
-    draw_gap_pct = 0;
-    south_ready_always();
-    reset_with_beats_owed(40, 1'b1);
-    reset_with_beats_owed(16, 1'b0);
-
-    // minimum-length resets from random points of random traffic
-    for (int round = 0; round < 3; round++) begin
+  // minimum-length resets from random points of random traffic
+  task automatic resets_in_traffic(int rounds);
+    for (int round = 0; round < rounds; round++) begin
       l2_random(1, 40, 70, 20);
       conn_high_pct = 70;
       vtx_high_pct = 70;
@@ -1481,6 +1494,15 @@ module vru_tb;
       wait_idle(40000);
       read_all();
     end
+  endtask
+
+  task automatic test_reset_clk();
+    logic [31:0] value;
+    draw_gap_pct = 0;
+    south_ready_always();
+    reset_with_beats_owed(40, 1'b1);
+    reset_with_beats_owed(16, 1'b0);
+    resets_in_traffic(3);
 
     // a write raised during rst_n is served after it
     async_point();
@@ -1500,24 +1522,11 @@ module vru_tb;
     read_all();
   endtask
 
-  task automatic test_reset_cfg();
+  // cfg_rst_n during an access, then an access in the first cfg_clk cycle after it
+  task automatic cfg_resets_in_access(int rounds);
     logic [31:0] value;
     bit done;
-    l2_random(2, 20, 80, 10);
-    conn_high_pct = 80;
-    vtx_high_pct = 80;
-    draw_gap_pct = 20;
-    for (int k = 0; k < 16; k++) queue_random_draw(300, 5);
-    clk_cycles(100);
-
-    // cfg_rst_n alone in mid-traffic, with no access
-    async_point();
-    reset_cfg_domain(8);
-    reg_read(ADDR_ID, value);
-    reg_read(ADDR_BATCH_COUNT, value);
-
-    // cfg_rst_n during an access, then an access in the first cfg_clk cycle after it
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       int delay = rng_main.range(0, 24);
       logic [3:0] address = (round % 3 == 0) ? ADDR_CTRL : (round % 3 == 1) ? ADDR_DRAW_COUNT : ADDR_ERROR_COUNT;
       bit write = (round % 3 != 1);
@@ -1533,8 +1542,66 @@ module vru_tb;
       reg_read(ADDR_CTRL, value);
       reg_read(ADDR_ID, value);
     end
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    l2_random(2, 20, 80, 10);
+    conn_high_pct = 80;
+    vtx_high_pct = 80;
+    draw_gap_pct = 20;
+    for (int k = 0; k < 16; k++) queue_random_draw(300, 5);
+    clk_cycles(100);
+
+    // cfg_rst_n alone in mid-traffic, with no access
+    async_point();
+    reset_cfg_domain(8);
+    reg_read(ADDR_ID, value);
+    reg_read(ADDR_BATCH_COUNT, value);
+
+    cfg_resets_in_access(12);
     wait_idle(80000);
     read_all();
+  endtask
+
+  // scan_mode is 1 and scan_enable 0 from power-up, so both reset pins reach
+  // the registers without their synchronisers and check_reset_outputs holds
+  // the ports to the shorter windows of test mode
+  task automatic test_scan_reset();
+    logic [31:0] value;
+    draw_gap_pct = 0;
+    south_ready_always();
+    reset_with_beats_owed(40, 1'b1);
+    resets_in_traffic(3);
+
+    // register port resets, alone and with traffic
+    l2_random(2, 20, 80, 10);
+    conn_high_pct = 80;
+    vtx_high_pct = 80;
+    draw_gap_pct = 20;
+    for (int k = 0; k < 8; k++) queue_random_draw(300, 5);
+    cfg_resets_in_access(6);
+    wait_idle(80000);
+    read_all();
+
+    // both resets together in traffic, then a draw in the first cycle after
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4; k++) queue_random_draw(250, 5);
+      clk_cycles(rng_main.range(20, 200));
+      async_point();
+      fork
+        reset_clk_domain(16);
+        reset_cfg_domain(8);
+      join_none
+      wait (rst_n == 1'b0);
+      draw_queue.delete();
+      draw_current = null;
+      wait (rst_n == 1'b1);
+      queue_random_draw(250, 0);
+      reg_read(ADDR_ID, value);
+      wait_idle(40000);
+      read_all();
+    end
   endtask
 
   // one register transfer, with resets asserted kind after kind at each clk cycle of it
@@ -1783,6 +1850,7 @@ module vru_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    scan_mode = (test_name == "scan_reset");
     rng_main = new(64'(seed) + 64'h100);
     rng_l2 = new(64'(seed) + 64'h200);
     rng_south = new(64'(seed) + 64'h300);
@@ -1831,6 +1899,7 @@ module vru_tb;
       "reset_cross": test_reset_cross();
       "registers": test_registers();
       "random": test_random();
+      "scan_reset": test_scan_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
