@@ -206,7 +206,9 @@ flat-timing-test:
 HANDOFF = build/handoff/$(LEVEL)
 handoff: final abstract
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/8_final.gds $(BUILD)/8_final.v $(BUILD)/$(LEVEL).lef $(HANDOFF)/
+	cp $(BUILD)/8_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/8_final.v $(HANDOFF)/$(LEVEL).v
+	cp $(BUILD)/$(LEVEL).lef $(HANDOFF)/
 	for corner in $(CORNERS); do \
 	  cp $(BUILD)/$(LEVEL)_$$corner.lib $(HANDOFF)/; \
 	  cp $(BUILD)/8_final_$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; \

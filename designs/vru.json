@@ -47,7 +47,8 @@
       "+test=reset_cfg",
       "+test=reset_cross",
       "+test=registers",
-      "+test=random +seed=5"
+      "+test=random +seed=5",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/plan.rst",

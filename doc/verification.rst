@@ -420,6 +420,8 @@ errors seen. It is run with::
      - reset values, reserved addresses, the counters after traffic, a draw of no index behind a draw of 3,000 indices with ``DRAW_COUNT`` read until the long draw completes, and a ``CTRL`` write of 0 against a draw offered one ``clk`` cycle later at each step
    * - ``+test=random +seed=5``
      - six phases of random draws, L2 behaviour and southern stalls, with random resets of either domain and background register accesses, of which a reset of the register port may drop the one in flight
+   * - ``+test=scan_reset``
+     - ``scan_mode`` at 1 and ``scan_enable`` at 0 from power-up, so both reset pins bypass their synchronisers: ``rst_n`` with 40 L2 beats owed, minimum-length resets in traffic, ``cfg_rst_n`` during register accesses and both together, each followed by an access, with the port outputs held off from the second edge of each reset
 
 The guard draw has 32 batches of 32-bit indices. Each batch holds its key X
 twice, at position 4 and at its end behind three indices of X's bank, so the
@@ -436,8 +438,12 @@ every draw accepted before it has completed (Spine, section Batcher).
 
 The sustained workload prints the unit's rate and each slice's cycles per
 batch over the steady state (batches 16 to 233), and fails when a slice
-takes more than 32 cycles a batch. On the current RTL all nine runs pass in
-154 s for the whole command, most of it the build (2.1 s of simulation).
+takes more than 32 cycles a batch. On the current RTL all ten runs pass.
+With ``scan_reset`` the top reaches 100% of lines and branches in the
+coverage check, against 99.3% of branches without it. The two reset
+bypasses of the slices are reached by that run but not observed at a port,
+since the first link beat comes an L2 latency after the slices leave reset,
+so a mutant there would survive.
 
 .. list-table::
    :header-rows: 1

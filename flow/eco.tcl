@@ -10,7 +10,10 @@ if {![info exists clock_layers]} {
   set clock_layers M5-M6
 }
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {![info exists routing_adjustment]} {
+  set routing_adjustment 0.25
+}
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 pin_access
 global_route -allow_congestion
 

@@ -9,7 +9,10 @@ if {![info exists clock_layers]} {
   set clock_layers M5-M6
 }
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {![info exists routing_adjustment]} {
+  set routing_adjustment 0.25
+}
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 pin_access
 # the router writes its map of congested cells only where overflow remains, so its usage table is kept too
 utl::teeFileBegin $build/reports/7_congestion.txt
@@ -26,16 +29,19 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # the incremental reroute after repair took about 20 ps of hold from the paths it had just fixed
+if {![info exists route_hold_margin]} {
+  set route_hold_margin 25
+}
 if {[info exists hold_buffer_percent]} {
   # a bounded repair stops with RSZ-0060 at its limit, and the misses left are reported below
-  if {[catch {repair_timing -hold -hold_margin 25 -max_buffer_percent $hold_buffer_percent} message]} {
+  if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
     puts "hold repair stopped at $hold_buffer_percent% new buffers"
   }
 } else {
-  repair_timing -hold -hold_margin 25
+  repair_timing -hold -hold_margin $route_hold_margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt
