@@ -2,8 +2,17 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 load_design $build/7_route.odb
 source flow/report.tcl
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+if {[info exists eco_repair] && !$eco_repair} {
+  puts "no repair at this level, the routed database goes on unchanged"
+  write_db $build/7_eco.odb
+  exit
+}
 
 # global routes of every net, which the incremental route after the repair starts from
 if {![info exists clock_layers]} {
@@ -78,7 +87,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts "nets routed again: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
-  detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![info exists route_iterations]} {
+    set route_iterations 64
+  }
+  detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
   set fillers {}
   foreach vt {R L SL} {

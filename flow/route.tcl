@@ -2,6 +2,9 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 load_design $build/6_cts.odb
 source flow/report.tcl
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
 set_propagated_clock [all_clocks]
 
 # global route
@@ -16,7 +19,15 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 pin_access
 # the router writes its map of congested cells only where overflow remains, so its usage table is kept too
 utl::teeFileBegin $build/reports/7_congestion.txt
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/7_congestion.rpt -verbose
+if {![info exists congestion_iterations]} {
+  set congestion_iterations 50
+}
+set congestion_options {}
+if {[info exists allow_congestion] && $allow_congestion} {
+  lappend congestion_options -allow_congestion
+}
+global_route -congestion_iterations $congestion_iterations {*}$congestion_options \
+  -congestion_report_file $build/reports/7_congestion.rpt -verbose
 utl::teeFileEnd
 
 # repair on global route wires
@@ -55,14 +66,17 @@ write_guides $build/7_route.guide
 write_db $build/7_1_grt.odb
 
 # detailed route
+if {![info exists route_iterations]} {
+  set route_iterations 64
+}
 detailed_route -output_drc $build/reports/7_route_drc.rpt -output_maze $build/logs/7_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 write_db $build/7_2_droute.odb
 
 # antennas
 if {[check_antennas -report_file $build/reports/7_antennas.txt]} {
   repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   if {[check_antennas -report_file $build/reports/7_antennas.txt]} {
     error "antenna violations remain, see $build/reports/7_antennas.txt"
   }
@@ -85,5 +99,9 @@ report_cells $build/reports/7_route_cells.txt
 report_floorplan $build/reports/7_route.txt
 write_db $build/7_route.odb
 if {$markers} {
-  error "$markers routing violations remain, see $build/reports/7_route_drc.rpt"
+  if {[info exists allow_congestion] && $allow_congestion} {
+    puts "WARNING: $markers routing violations remain, see $build/reports/7_route_drc.rpt"
+  } else {
+    error "$markers routing violations remain, see $build/reports/7_route_drc.rpt"
+  }
 }

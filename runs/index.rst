@@ -61,6 +61,16 @@ an estimate.
      - 0
      - 4,731
      - Slice routing
+   * - ``slice-route-2``
+     - slice
+     - routed, eco, GDS, SIGNOFF PASS
+     - +7.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,041
+     - Slice routing
    * - ``top-place-0``
      - top, 70-um spine
      - placement, failed

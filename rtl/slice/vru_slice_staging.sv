@@ -165,11 +165,14 @@ module vru_slice_staging (
       if (last_beat) begin
         sret_half <= !sret_half;
         sret_beat <= '0;
-        beat_select[sret_half] <= '0;
-        beat_select[!sret_half] <= 24'd1;
+        beat_select <= sret_half ? 48'd1 : 48'd1 << 24;
       end else begin
         sret_beat <= sret_beat + 5'd1;
-        beat_select[sret_half] <= {beat_select[sret_half][22:0], 1'b0};
+        if (sret_half) begin
+          beat_select[1] <= {beat_select[1][22:0], 1'b0};
+        end else begin
+          beat_select[0] <= {beat_select[0][22:0], 1'b0};
+        end
       end
     end else if (sret_ready) begin
       sret_valid <= 1'b0;
