@@ -41,8 +41,24 @@ Stages
      - ``flow/place.tcl``
      - ``4_scan.odb``
      - ``5_place.odb``
+   * - clock tree
+     - ``flow/cts.tcl``
+     - ``5_place.odb``
+     - ``6_cts.odb``
+   * - route
+     - ``flow/route.tcl``
+     - ``6_cts.odb``
+     - ``7_route.odb`` (with ``7_1_grt.odb`` and ``7_2_droute.odb`` on the way)
+   * - eco
+     - ``flow/eco.tcl``
+     - ``7_route.odb``
+     - ``7_eco.odb``
+   * - final
+     - ``flow/final.tcl``
+     - ``7_eco.odb``
+     - ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final_CORNER.spef``, ``8_final.gds``
    * - views
-     - ``flow/abstract.tcl``
+     - ``flow/abstract.tcl`` on a placed database, ``flow/views.tcl`` on ``8_final.odb``
      - the latest database
      - ``LEVEL.lef``, ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
 
@@ -55,7 +71,21 @@ constraints. At the top it also loads the slice's LEF and Liberty views. A
 constraint that names nothing only warns in the timer, so any timer warning
 while the constraints are read stops the stage.
 
-No clock tree, routing or later stage is built by the Makefile yet.
+The clock tree stage takes the register files off the clock net, builds the
+tree, and hangs each register file clock pin on a BUFx12 of its own, fed
+beside the leaf buffer of the nearest flop and placed under a vertical M5
+strap. Hardened slices stay on the tree, which reads their insertion delay
+from the clock tree path of their timing views. The route stage repairs on
+global-route wires, routes, checks antennas and fills. The eco stage extracts
+the routed level, repairs setup by sizing and threshold swaps and hold by
+buffers, and reroutes only the nets on cells that were added, resized or
+moved. Each timing view is written in a session with one corner loaded and
+without a driving cell on the clock, and a view whose clock pin has no tree
+path is refused.
+
+The top has its own route settings in ``flow/vru/route.tcl``: both routers
+run through remaining overflow with fewer rounds, and the eco stage passes
+the routed database on unrepaired (Run records, Top routing).
 
 Make targets
 ------------
@@ -102,6 +132,23 @@ Make targets
      - the protocol models, outside CI
    * - ``make times``
      - the run time of each stage
+   * - ``cts``, ``route``, ``eco``, ``final``
+     - the level up to that stage, ``final`` with its GDS
+   * - ``make check-routed``
+     - utilization, SLVT share, insertion delay and skew of the routed level
+   * - ``make scan-sim``
+     - the scan shift simulation of every chain of the placed level
+   * - ``make handoff``
+     - GDS, LEF, Liberty and SPEF of each corner, netlist, SDC and pin order
+       of a routed level in ``build/handoff/LEVEL/``
+   * - ``make flat-timing``, ``make flat-timing-test``
+     - flat timing across both levels (Flat timing), and its self-test
+   * - ``make signoff``
+     - every level from its sources to GDS with its hand-off views, the
+       sign-off command on each, the routed-level checks, the scan shift
+       simulations, flat timing and the four-state reset simulation; a
+       failing step does not stop the others, and the target fails at the
+       end if any did
 
 ``THREADS`` (default 4) is passed to every OpenROAD session. ``CORNERS``
 (default ``SS TT FF``) lists the corners of the timing models. ``BUILD``

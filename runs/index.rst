@@ -119,3 +119,4 @@ committed.
    placement
    scan-shift
    slice-route
+   top-route

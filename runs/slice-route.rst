@@ -173,3 +173,9 @@ The first pass failed only on the pending rows for slack and IR, under which
 nothing failed any more, and on the record, which it wrote. With those rows
 removed, the second pass gives SIGNOFF PASS. The constant slot bits now have
 their allow entry.
+
+After the beat select was rewritten with constant indices for Icarus (the
+same next-state logic), the sign-off command ran again on the unchanged
+routed slice and gave SIGNOFF PASS, with the RTL check proving the netlist
+against the new text. Coverage in that run is 100% of lines and 99.4% of
+branches, the branch left being the test-mode reset bypass of the slice.
