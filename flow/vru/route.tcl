@@ -7,3 +7,11 @@ set route_iterations 20
 
 # the hold misses come from the spine's clock tree, which a repair on the routed top would not mend
 set eco_repair 0
+
+# clock nets lose the tree's non-default rule, since the router, once its rounds are spent, takes the rule
+# off one clock net at a time and starts its rounds again
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setNonDefaultRule NULL
+  }
+}
