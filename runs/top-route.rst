@@ -47,5 +47,20 @@ access (DRT-0073) on the clock pins of the two flipped slices, whose M4 pins
 stood 4 nm off the top's tracks; the floorplan now puts M4 pins exactly on
 track and leaves M6 pins 8 nm off, which a trial pin access accepted.
 
-``top-route-3`` lets both routers run through the overflow with 20 rounds
-each, so that a routed database and GDS exist to judge.
+The cause was the clock tree's non-default rule (double spacing on every
+clock net). Once its rounds were spent, the router took the rule off one
+clock net and began its rounds again, and the spine has 2,494 clock nets.
+``top-route-3`` takes the rule off every clock net before global routing,
+and lets both routers run through any overflow with 20 rounds each. Its
+global route has no overflow after four extra rounds, in 50 s:
+
+.. code-block:: text
+
+   M3              723612        352185           48.67%             0 /  0 /  0
+   M7              434919         19269            4.43%             0 /  0 /  0
+   Total          3139357        969794           30.89%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 681998 um
+   7_grt_pre_repair   wns max -26.03   wns min -48.85
+   final |  5 | 22 |  8 |  0 |  4 | +0.0% | -21.222 | ... | u_slice_ne/sret_ready
+   [INFO RSZ-0032] Inserted 1061 hold buffers.
+   hold repair stopped at 2% new buffers
