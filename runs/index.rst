@@ -71,6 +71,36 @@ an estimate.
      - 0
      - 5,041
      - Slice routing
+   * - ``top-route-1``
+     - top
+     - global route stopped (no convergence)
+     -
+     -
+     - -60.7 (after tree)
+     - not removed
+     - not routed
+     -
+     - Top routing
+   * - ``top-route-2``
+     - top
+     - global route stopped (no convergence)
+     -
+     -
+     - -43.8 (after tree)
+     - not removed
+     - not routed
+     -
+     - Top routing
+   * - ``top-route-3``
+     - top
+     - routed with violations, GDS
+     - -43.2
+     - -1,063
+     - -37.0
+     - 0
+     - 10,758
+     - 48,979
+     - Top routing
    * - ``top-place-0``
      - top, 70-um spine
      - placement, failed

@@ -64,3 +64,171 @@ global route has no overflow after four extra rounds, in 50 s:
    final |  5 | 22 |  8 |  0 |  4 | +0.0% | -21.222 | ... | u_slice_ne/sret_ready
    [INFO RSZ-0032] Inserted 1061 hold buffers.
    hold repair stopped at 2% new buffers
+
+Detailed routing
+----------------
+
+The route stage's detailed route at 20 rounds had 18,348 violations at 60%
+of its first round after 20 minutes, which would not have ended within the
+working session. It was stopped, and the detailed route was run again from
+the stage's global-route database (``7_1_grt.odb``) in a separate session
+at 8 threads with three rounds, followed by the stage's antenna check, fill
+and database. The eco stage then passes the database on unrepaired, as the
+top's settings say, and the final stage extracts it and writes the GDS.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11601.    (after the second round)
+   [INFO DRT-0199]   Number of violations = 10758.    (after the third round)
+   [INFO ANT-0002] Found 0 net violations.
+   router markers 10758
+
+The top is therefore routed with 10,758 detailed-route violations left, and
+its GDS is not clean. A clean route needs the full number of rounds, about
+an hour and a half at this density on 8 threads by the rate of the first
+two rounds, which was not run.
+
+Results
+-------
+
+.. code-block:: text
+
+   8_final          wns max -43.24 (76 SS endpoints)   wns min -37.02 (3,920 FF endpoints)
+   ROUTED INFO: utilization 86.55% (48979.1 of 56593.6 um2), no target at this level
+   ROUTED PASS: SLVT 0 of 51290 cells, 0.0%, at most 35% allowed
+   ROUTED PASS: clk insertion 520.9 ps at SS, at most 595 ps allowed
+   ROUTED FAIL: clk skew 286.7 ps at SS, at most 100 ps allowed
+
+The top's own skew figure runs from the slices' clock pins (about 266 ps)
+to its own registers, so it is large by construction; across both levels
+it is judged by flat timing.
+
+Flat timing (``make flat-timing`` on ``top-route-3`` and ``slice-route-2``):
+
+.. code-block:: text
+
+   FLAT FAIL: SS: setup WNS -72.2 ps, TNS -9931.5 ps
+   FLAT FAIL: SS: hold WNS -46.7 ps, TNS -25359.9 ps
+   FLAT INFO: SS: clk at top: late arrival 522.3 to 1080.0 ps at 13657 sinks, mean 522.8 ps over 13641 flip-flops
+   FLAT INFO: SS: clk at u_slice_ne: late arrival 507.3 to 543.0 ps at 3846 sinks, mean 483.3 ps over 3834 flip-flops
+   FLAT PASS: SS: mean clk arrival 515.6 ps at 1467 port registers, 545 ps expected within 30 ps
+   FLAT PASS: TT: mean clk arrival 384.1 ps at 1467 port registers, 408 ps expected within 30 ps
+   FLAT PASS: FF: mean clk arrival 312.0 ps at 1467 port registers, 335 ps expected within 30 ps
+   FLAT FAIL: FF: hold WNS -36.8 ps, TNS -50986.5 ps
+   FLAT FAIL: port budgets: a slice pin is over budget or untimed in some context
+
+The latest arrival of 1,080 ps is the scan lockup latch ``scan_lockup_2``,
+which is open while its clock is low, so the check counts it from the
+falling edge, 500 ps later. That is a fault of the flat timing script, not
+of the tree, and is listed. Without it the latest arrival is 596.4 ps at a
+link-buffer register of the spine, 1.4 ps over 595 ps. The slices'
+registers arrive at 483 to 548 ps, so the tree is balanced across the two
+levels to within the spine's own spread. The port registers' mean arrival
+is within 30 ps of the figures in the integration notes at every corner.
+
+Worst actual against budget over the four contexts, from
+``build/flat/port_budgets.txt`` (max budget 400 ps, min budget 20 ps for
+inputs and 0 ps for outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - worst late actual (ps)
+     - context
+     - worst early actual (ps)
+     - context
+   * - ``link_data``
+     - 694.0
+     - ``u_slice_sw``
+     - 36.5
+     - ``u_slice_sw``
+   * - ``link_valid``
+     - 368.1
+     - ``u_slice_ne``
+     - 57.3
+     - ``u_slice_nw``
+   * - ``link_ready``
+     - 404.0
+     - ``u_slice_ne``
+     - 12.5
+     - ``u_slice_sw``
+   * - ``sret_valid``
+     - 574.8
+     - ``u_slice_ne``
+     - 34.8
+     - ``u_slice_sw``
+   * - ``sret_ready``
+     - 491.8
+     - ``u_slice_ne``
+     - 61.2
+     - ``u_slice_sw``
+   * - ``sret_data``
+     - 660.4
+     - ``u_slice_nw``
+     - -57.1
+     - ``u_slice_se``
+   * - ``vret_valid``
+     - 503.1
+     - ``u_slice_ne``
+     - -0.9
+     - ``u_slice_sw``
+   * - ``vret_ready``
+     - 377.0
+     - ``u_slice_ne``
+     - 48.1
+     - ``u_slice_sw``
+   * - ``vret_data``
+     - 198.5
+     - ``u_slice_nw``
+     - -71.5
+     - ``u_slice_se``
+   * - ``rst_n``
+     - 313.1
+     - ``u_slice_sw``
+     - 78.6
+     - ``u_slice_se``
+   * - ``scan_in``, ``scan_out``
+     - 658.5, 565.1
+     - ``u_slice_ne``, ``u_slice_nw``
+     - 7.6, 40.9
+     - ``u_slice_se``
+   * - ``scan_enable``, ``scan_mode``
+     - not timed (constant in ``func``)
+     -
+     -
+     -
+
+Seven port groups are over their late budget and three under their early
+one, so the rebudget that the specification asks for (close, run flat
+timing, rebudget once, close again) has not been made. The late figures of
+the outputs and of ``link_data`` include the spine's congested route
+(10,758 violations left), so they are not yet a basis for new budgets. The
+output figures count from the driver inside the slice and include a short
+wire there, so they are pessimistic by a few ps.
+
+The sign-off command on ``top-route-3``: the function checks ran alone
+(``--only lock,design,bench,coverage,mutants``: all pass, bench 14 of 14,
+coverage 100% of lines and branches, mutants 27 of 30 with the control set
+20 of 20). The other checks ran with ``--only`` and ``--record`` in a
+second run. Failures seen, with their first lines:
+
+.. code-block:: text
+
+   FAIL  structure    fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_2
+                      fail constant_output: 24 constant outputs not listed ... l2_araddr[0] ...
+                      fail unread_input: 77 unread inputs not listed ... draw_data[100] ...
+   FAIL  crossings    fail unlisted/func: u_spine.u_register_port.u_acknowledge_sync.stage2 (cfg_clk) to scan_out[2] (clk)
+   FAIL  electrical   fail slew/func/SS: 36 pins over; worst _52342_/A1 0.3451 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.043245 ns ... u_spine.u_core_reset.stage2 to a link-buffer clock gate's ENA; 76 of 28818 endpoints miss
+                      fail hold/func/SS: -0.037016 ns ... vertex-queue scan path
+   FAIL  equiv        fail macros: 12 of 1764 macro inputs differ from the synthesised netlist: u_spine.u_return.g_column[7].u_sram.g_64x64.u_macro/rclk, ...
+   FAIL  lvs          fail shorts: 556 shorts: draw_data[36] to draw_data[49], l2_rdata[295] to net5854, ...
+
+The shorts are the detailed route's remaining violations. The register
+files' clock pins differ from the synthesised netlist because the clock
+tree stage hangs them on buffers of their own; that needs an entry or a
+change in how they are joined. The chain that ends on
+``u_acknowledge_sync.stage2`` ends on a synchroniser's last stage through
+``scan_out[2]``, which the crossing list does not name. Every failing check
+stands in ``signoff/pending``.
