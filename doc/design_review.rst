@@ -116,9 +116,9 @@ Findings
        frozen.
      - CI floorplan check script (utilization within 52 to 56% on the routed
        slice)
-     - placement run. At four banks the slice is 110.05 x 85.32 um and
-       places at 50.2%; the routed figure is not yet measured. The spine
-       outgrew its 70 um, so the unit is 312.3 x 184.8 um.
+     - run. At four banks the slice is 110.05 x 85.32 um and routes at
+       55.6% (``slice-route-2``, within 52 to 56%). The spine outgrew its
+       70 um, so the unit is 312.3 x 184.8 um.
    * - DR9
      - serious
      - An insertion split of 280 + 300 ps gives 580 ps and leaves 15 ps. The
@@ -129,7 +129,9 @@ Findings
        routed slice's views.
      - flat timing across both levels (latest clock arrival at most 595 ps,
        spread at most 100 ps)
-     - planned, no clock tree yet
+     - run (``top-route-3``). The latest arrival is 596.4 ps, 1.4 ps over,
+       and the spread is over 100 ps because of the spine's gated branches
+       (open). The slices' registers arrive at 483 to 548 ps at SS.
    * - DR10
      - minor
      - Chains 4k to 4k+3 for slice k gave NW (k = 0) the spine's chains 0 to
@@ -187,9 +189,9 @@ Findings
        (``at_mean_arrival`` in the SDC), and the integration notes state that
        latency as a requirement on the neighbouring registers.
      - sign-off timing checks and flat timing across both levels
-     - constraints and integration notes done, and ``signoff --early``
-       passes its SDC checks on both levels. The expected arrival per corner
-       is an estimate until the routed unit is timed. Flat timing planned.
+     - run. On the routed unit (``top-route-3``) the port registers' mean
+       arrival is 515.6, 384.1 and 312.0 ps at SS, TT and FF, each within
+       30 ps of the integration notes. The slack at the ports is open.
 
 Protocol models
 ---------------

@@ -63,17 +63,16 @@ set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 set place_density 0.70
 
-# the spine's gated branches leave about 60 ps of skew between neighbouring registers at the fast corner, and
-# a full hold repair ran past the resizer's limit of 20% new buffers. At a tenth it added 5,198 buffers
-# that fixed few endpoints and crowded the spine, whose global route then did not converge, so each hold
-# repair is bounded at 2%, without the slice's extra margin at global route
+# the spine's gated branches leave about 60 ps of skew between neighbouring registers at the fast corner,
+# which hold buffers do not mend. a full hold repair ran past the resizer's limit of 20% new buffers, and at
+# a tenth it added 5,198 buffers for little gain, so each hold repair is bounded at 2%, without the slice's
+# extra margin at global route
 set hold_buffer_percent 2
 set route_hold_margin 10
 
-# the derate of every layer's capacity is lowered from the slice's 0.25, since the spine's global route
-# ran 100 rounds without removing its overflow
+# the derate of every layer's capacity, lowered from the slice's 0.25 while the top's global route did not
+# converge. the cause was the clock nets' non-default rule (flow/vru/route.tcl), and 0.10 stays as routed
 set routing_adjustment 0.10
 
-# the slices' clock pin is on M4, and in MX and R180 its centre falls 4 nm off the top's M4 tracks, so a via
-# from M5 found no access point (DRT-0073). the top's clock nets may therefore use M4
+# clock nets may use M4, on which the slices' clock pins lie
 set clock_layers M4-M6
