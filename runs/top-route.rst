@@ -225,7 +225,12 @@ second run. Failures seen, with their first lines:
    FAIL  equiv        fail macros: 12 of 1764 macro inputs differ from the synthesised netlist: u_spine.u_return.g_column[7].u_sram.g_64x64.u_macro/rclk, ...
    FAIL  lvs          fail shorts: 556 shorts: draw_data[36] to draw_data[49], l2_rdata[295] to net5854, ...
 
-The shorts are the detailed route's remaining violations. The register
+Later in the same run constrained, clocks, exceptions and sdc passed, and
+routing failed 36 of its 40 rule groups (cut shorts on V2, corner spacing
+on M2 and M3 and others), from the same unfinished route. Checks that had
+not finished when this record was written (drc, ir, power, gatesim, rtl,
+levels, goals, record) are not recorded. The shorts are the detailed
+route's remaining violations. The register
 files' clock pins differ from the synthesised netlist because the clock
 tree stage hangs them on buffers of their own; that needs an entry or a
 change in how they are joined. The chain that ends on

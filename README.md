@@ -47,7 +47,7 @@ estimates. Placement figures have ideal clocks.
 | skew and insertion delay | 100 ps, 595 ps across both levels; slice share 250 ps | slice alone 224.7 ps insertion, 47.8 ps skew at SS; flat latest arrival 596.4 ps, spread over 100 ps (open) | `slice-route-2`, `top-route-3` |
 | static IR drop | 1% slice, 2% top | slice 0.85% VDD, 0.86% VSS; top not recorded | `slice-route-2` |
 | coverage | 90% of lines and branches a level | slice 100% lines, 99.4% branches; top 100% lines and branches | `slice-route-2`, top bench with `scan_reset` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top fails structure, crossings, electrical, slack, equiv and LVS, the rest not recorded | `slice-route-2`, `top-route-3` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top fails structure, crossings, electrical, slack, equiv, LVS and routing; drc, IR and others not recorded | `slice-route-2`, `top-route-3` |
 
 Open misses stand in `signoff/pending` with their figures.
 
