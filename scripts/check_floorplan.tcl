@@ -381,32 +381,40 @@ if {$level eq "vru" && [dict size $slice_boxes] == 4} {
     pass "return buffer in the north half of the spine"
   }
 
-  # keep-out: a placement blockage and routing obstructions on M1 to M6
+  # keep-out: routing obstructions on M1 to M6, each at least 25 x 30 um and at most one track wider, and a
+  # placement blockage over their common area
   set keepout {}
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {abs([um [$box getDX]] - 25.0) < 0.5 && abs([um [$box getDY]] - 30.0) < 0.5} {
-      set keepout $box
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set dx [um [$box getDX]]
+    set dy [um [$box getDY]]
+    if {$dx >= 25.0 && $dx < 25.5 && $dy >= 30.0 && $dy < 30.5} {
+      lappend blocked [[$box getTechLayer] getName]
+      if {$keepout eq {}} {
+        set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $keepout x0 y0 x1 y1
+        set keepout [list [expr {max($x0, [$box xMin])}] [expr {max($y0, [$box yMin])}] \
+          [expr {min($x1, [$box xMax])}] [expr {min($y1, [$box yMax])}]]
+      }
     }
   }
   if {$keepout eq {}} {
-    fail "no 25 x 30 um placement blockage"
+    fail "no 25 x 30 um routing obstruction"
   } else {
-    set centre_x [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
-    set centre_y [um [expr {([$keepout yMin] + [$keepout yMax]) / 2 - [$die yMin]}]]
+    lassign $keepout kx0 ky0 kx1 ky1
+    set centre_x [expr {($kx0 + $kx1) / 2}]
+    set centre_y [um [expr {($ky0 + $ky1) / 2 - [$die yMin]}]]
+    if {[um [expr {$kx1 - $kx0}]] < 25.0 || [um [expr {$ky1 - $ky0}]] < 30.0} {
+      fail [format "the obstructions have only %.3f x %.3f um in common" [um [expr {$kx1 - $kx0}]] [um [expr {$ky1 - $ky0}]]]
+    }
     if {abs([um [expr {$centre_x - $spine_axis}]]) > 1.0} {
       fail "keep-out centre is [um [expr {$centre_x - $spine_axis}]] um off the spine's axis"
     } elseif {$centre_y < 45.0 || $centre_y > 55.0} {
       fail [format "keep-out centre %.1f um above the south edge, about 50 wanted" $centre_y]
     } else {
       pass [format "keep-out on the spine axis, centre %.1f um above the south edge" $centre_y]
-    }
-    set blocked {}
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      if {[$box xMin] <= [$keepout xMin] && [$box xMax] >= [$keepout xMax] && [$box yMin] <= [$keepout yMin] && [$box yMax] >= [$keepout yMax]} {
-        lappend blocked [[$box getTechLayer] getName]
-      }
     }
     foreach layer {M1 M2 M3 M4 M5 M6} {
       if {$layer ni $blocked} {
@@ -418,9 +426,22 @@ if {$level eq "vru" && [dict size $slice_boxes] == 4} {
         fail "keep-out blocks $layer, which must cross it"
       }
     }
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] <= $kx0 && [$box xMax] >= $kx1 && [$box yMin] <= $ky0 && [$box yMax] >= $ky1} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      pass "keep-out under a placement blockage"
+    } else {
+      fail "no placement blockage covers the keep-out"
+    }
     set intruders 0
     foreach inst [$block getInsts] {
-      if {[overlaps [$inst getBBox] $keepout]} {
+      set box [$inst getBBox]
+      if {[$box xMin] < $kx1 && $kx0 < [$box xMax] && [$box yMin] < $ky1 && $ky0 < [$box yMax]} {
         incr intruders
       }
     }

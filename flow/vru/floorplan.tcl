@@ -158,24 +158,70 @@ set kx0 [expr {$spine_axis - $keepout_width / 2}]
 set ky0 [expr {$keepout_centre_y - $keepout_height / 2}]
 set kx1 [expr {$kx0 + $keepout_width}]
 set ky1 [expr {$ky0 + $keepout_height}]
-odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
-foreach layer_name {M1 M2 M3 M4 M5 M6} {
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] $kx0 $ky0 $kx1 $ky1
-}
 puts [format "keep-out %.3f %.3f %.3f %.3f" {*}[lmap value [list $kx0 $ky0 $kx1 $ky1] {expr {double($value) / $dbu}}]]
 
-# tapcell cuts rows at macros only, so the rows through the keep-out are split here to keep its taps out
+# the nearest track of a layer's grid at or beyond a value, below it (low) or above it (high)
+proc snap_to_tracks {patterns value side} {
+  set best {}
+  foreach pattern $patterns {
+    lassign $pattern origin count step
+    if {$side eq "low"} {
+      set track [expr {$origin + $step * int(floor(double($value - $origin) / $step))}]
+      if {![llength $best] || $track > $best} {
+        set best $track
+      }
+    } else {
+      set track [expr {$origin + $step * int(ceil(double($value - $origin) / $step))}]
+      if {![llength $best] || $track < $best} {
+        set best $track
+      }
+    }
+  }
+  return $best
+}
+
+# routing blockage on M1 to M6. each layer's obstruction grows outwards to that layer's tracks: with its edges
+# between tracks (x = 168.614 um lies 18 nm off the M5 grid of 48 nm), the detailed router of top-route-5 left
+# nine of its last ten violations on the keep-out's east edge, shorts and spacing against the obstruction
+foreach layer_name {M1 M2 M3 M4 M5 M6} {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set x_patterns {}
+  for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
+    lappend x_patterns [$grid getGridPatternX $i]
+  }
+  set y_patterns {}
+  for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+    lappend y_patterns [$grid getGridPatternY $i]
+  }
+  set box [list [snap_to_tracks $x_patterns $kx0 low] [snap_to_tracks $y_patterns $ky0 low] \
+    [snap_to_tracks $x_patterns $kx1 high] [snap_to_tracks $y_patterns $ky1 high]]
+  odb::dbObstruction_create $block $layer {*}$box
+  puts [format "keep-out %s obstruction %.3f %.3f %.3f %.3f" $layer_name {*}[lmap value $box {expr {double($value) / $dbu}}]]
+}
+
+# placement blockage with a halo of 1.08 um (20 sites, 4 rows) round the obstruction, so that cells, their pin
+# vias and the rails' ends stand clear of its edges
+set halo 1080
+set px0 [expr {$kx0 - $halo}]
+set py0 [expr {$ky0 - $halo}]
+set px1 [expr {$kx1 + $halo}]
+set py1 [expr {$ky1 + $halo}]
+odb::dbBlockage_create $block $px0 $py0 $px1 $py1
+puts [format "keep-out placement blockage %.3f %.3f %.3f %.3f" {*}[lmap value [list $px0 $py0 $px1 $py1] {expr {double($value) / $dbu}}]]
+
+# tapcell cuts rows at macros only, so the rows through the placement blockage are split here to keep its taps out
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $ky0 || [$box yMin] >= $ky1 || [$box xMax] <= $kx0 || [$box xMin] >= $kx1} continue
+  if {[$box yMax] <= $py0 || [$box yMin] >= $py1 || [$box xMax] <= $px0 || [$box xMin] >= $px1} continue
   lassign [$row getOrigin] x y
   set site [$row getSite]
   set step [$row getSpacing]
   set name [$row getName]
   set orient [$row getOrient]
   set sites [$row getSiteCount]
-  set west_sites [expr {($kx0 - $x) / $step}]
-  set east_start [expr {($kx1 - $x + $step - 1) / $step}]
+  set west_sites [expr {($px0 - $x) / $step}]
+  set east_start [expr {($px1 - $x + $step - 1) / $step}]
   odb::dbRow_destroy $row
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $step
