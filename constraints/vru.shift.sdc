@@ -68,3 +68,16 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 10000 -from [get_ports {rst_n cfg_rst_n}] -ignore_clock_latency
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# the register port's crossings into clk (the request synchroniser and the held address, data and write
+# inputs) are timed here because the two clocks are one pair in shift. Every clk register takes its scan
+# input while the chains shift, so nothing that cfg_clk launches into a D input is captured. Those paths
+# keep a bound of one shift period, and hold is not checked on them, as in the functional mode
+set crossing_data_pins {}
+foreach pin [all_registers -clock clk -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend crossing_data_pins $pin
+  }
+}
+set_max_delay 10000 -from [get_clocks cfg_clk] -to $crossing_data_pins -ignore_clock_latency
+set_false_path -hold -from [get_clocks cfg_clk] -to $crossing_data_pins

@@ -129,9 +129,11 @@ Findings
        routed slice's views.
      - flat timing across both levels (latest clock arrival at most 595 ps,
        spread at most 100 ps)
-     - run (``top-route-3``). The latest arrival is 596.4 ps, 1.4 ps over,
-       and the spread is over 100 ps because of the spine's gated branches
-       (open). The slices' registers arrive at 483 to 548 ps at SS.
+     - run (``top-route-6`` with ``slice-route-4``). The latest arrival is
+       606.1 ps at SS, 11.1 ps over, and the spread 101.3 ps, because of the
+       spine's gated branches and the link-buffer registers placed in the
+       channels (open). The slices' registers arrive at 516 to 557 ps at SS.
+       The spread is 87.3 ps at TT and 78.1 ps at FF.
    * - DR10
      - minor
      - Chains 4k to 4k+3 for slice k gave NW (k = 0) the spine's chains 0 to
@@ -189,8 +191,8 @@ Findings
        (``at_mean_arrival`` in the SDC), and the integration notes state that
        latency as a requirement on the neighbouring registers.
      - sign-off timing checks and flat timing across both levels
-     - run. On the routed unit (``top-route-3``) the port registers' mean
-       arrival is 515.6, 384.1 and 312.0 ps at SS, TT and FF, each within
+     - run. On the routed unit (``top-route-6``) the port registers' mean
+       arrival is 516.7, 386.2 and 314.3 ps at SS, TT and FF, each within
        30 ps of the integration notes. The slack at the ports is open.
 
 Protocol models

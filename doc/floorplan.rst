@@ -90,10 +90,16 @@ The process and thermal monitor keep-out is 25 x 30 um, centred on the spine
 axis (x = 156.114) at 50 um above the core's south edge, 51.08 um above the
 die's. It spans x 143.614 to 168.614 and y 36.08 to 66.08, and lies in the
 south half of the spine between the south slices' pin groups, level with
-their lower 15 um. It is a hard placement blockage and a routing obstruction
-on M1 to M6. The rows through it are cut at its edges, because the tap
-insertion cuts rows only at macros. M7 and the top's M7 to M9 straps cross
-it.
+their lower 15 um. It is a routing obstruction on M1 to M6 and a hard
+placement blockage. Each layer's obstruction is widened outwards to that
+layer's nearest tracks, at most one pitch (x 143.580 to 168.636 on M5 and
+M6). With the edges between tracks (x = 168.614 lies 18 nm off the M5 grid),
+nine of the last ten detailed-route violations of ``top-route-5`` stood on
+the east edge. The placement blockage has a halo of 1.08 um (20 sites, four
+rows), so that cells, their pin vias and the rails' ends keep clear of the
+obstruction, and spans x 142.534 to 169.694 and y 35.0 to 67.16. The rows
+through it are cut at its edges, because the tap insertion cuts rows only at
+macros. M7 and the top's M7 to M9 straps cross it.
 
 Return buffer
 -------------

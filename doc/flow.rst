@@ -361,8 +361,9 @@ taps excluded), that every macro is placed in the core and clear of the
 others, SRAMs in R0 or MY, the slices' orientations, every pin on its edge
 and layer and within the spine or the west channel, the slice's pins in its
 lower half, the channels at most 12 um, the return buffer in the north half
-of the spine, and the keep-out with its size, place, obstructions and no
-instance in it. It traces every chain from its scan input to its scan output
+of the spine, and the keep-out (the common area of its M1 to M6
+obstructions, at least 25 x 30 um) with its place, a placement blockage over
+it and no instance in it. It traces every chain from its scan input to its scan output
 and fails on a chain of 2,000 flops or more, a chain out of its numbering or
 a scan flop on no chain. At the top a slice's chains are counted from the
 slice's chain report.

@@ -133,13 +133,23 @@ an estimate.
      - Top routing
    * - ``top-route-5``
      - top
-     - detailed route, still running at the record
+     - detailed route, stopped after 43 rounds
      - -18.7 (global route)
      - -243
      - -38.1 (global route)
      - 141
      - 10 (43rd round)
      -
+     - Top routing
+   * - ``top-route-6``
+     - top
+     - routed clean, GDS (eco off)
+     - -53.9
+     - -3,091
+     - -38.6
+     - 0
+     - 0
+     - 48,989
      - Top routing
    * - ``top-place-0``
      - top, 70-um spine

@@ -52,3 +52,16 @@ The self-test moves one SI connection in a copy of the slice netlist and
 passes only when that chain fails. Not checked: capture, timing (zero delay,
 ideal clocks), and the spine chains' length against the limit, which the
 floorplan check reports as open.
+
+Run ``scan-top-3`` (``make scan-sim LEVEL=vru`` on the placed database of
+``top-route-6``) repeats the top after two changes: the flops behind each
+clock gate run together in their chain, and the 38 ``cfg_clk`` flops sit
+inside chain 2 between two lockup latches. All 20 chains shift at their
+stitched lengths:
+
+.. code-block:: text
+
+   chain 0 (spine) 3410 flops: output known after 3410 clocks, pattern out after 3410 clocks, 295 of 295 bits intact, PASS
+   chain 2 (spine) 3448 flops: output known after 3448 clocks, pattern out after 3448 clocks, 257 of 257 bits intact, PASS
+   chain 19 (u_slice_se 3) 957 flops: output known after 957 clocks, pattern out after 957 clocks inverted, 2748 of 2748 bits intact, PASS
+   SCAN PASS

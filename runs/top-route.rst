@@ -309,7 +309,7 @@ Fifth run
 Run ``top-route-5``: ``make final abstract LEVEL=vru`` at ``THREADS=8`` from
 commit 77d48fb against the views of ``slice-route-4``, with hold repair
 bounded at 2% in the tree and route stages (1,049 and 1,069 buffers). It
-was still in the route stage's detailed route when this record was written.
+was stopped in the route stage's detailed route after 43 rounds.
 
 .. code-block:: text
 
@@ -323,7 +323,7 @@ was still in the route stage's detailed route when this record was written.
    [INFO DRT-0199]   Number of violations = 1692.
    [INFO DRT-0199]   Number of violations = 920.
    [INFO DRT-0199]   Number of violations = 39.    (24th round)
-   [INFO DRT-0199]   Number of violations = 10.    (43rd round, the last one written here)
+   [INFO DRT-0199]   Number of violations = 10.    (43rd round, when the run was stopped)
 
 Both global routes ended with a little overflow (141 at the first, 14
 congested cells after the repair), at the mouth of the east channel beside
@@ -339,4 +339,228 @@ channel's mouth. The keep-out's edge is to be put on the routing grid, with
 a placement halo round it, before the next run. The tree put the slices' clock pins at 277 ps and the
 latest spine register at 610 ps at SS, over the 595-ps limit, so the spine's
 gated branches still need to be built to arrive together. The run's eco,
-final stage, sign-off and flat timing had not been reached.
+final stage, sign-off and flat timing were not reached.
+
+Sixth run
+---------
+
+Run ``top-route-6``: ``make final abstract LEVEL=vru`` at ``THREADS=12`` from
+commit 038e7f0 against the views of ``slice-route-4``. The one change from
+``top-route-5`` is the keep-out: each layer's routing obstruction widened
+outwards to that layer's tracks, and a placement blockage with a halo of
+1.08 um (see Floorplan, Keep-out).
+
+.. code-block:: text
+
+   5_place      wns max   0.00                     wns min  -4.70 (43 FF endpoints)
+   6_cts        wns max -19.70 (4 SS endpoints)    wns min -43.08 (1,415 FF endpoints)
+   Total          3239853        969302           29.92%             0 /  0 /  0
+   7_grt        wns max -27.83 (68 SS endpoints)   wns min -35.61 (1,178 FF endpoints)
+   [INFO DRT-0199]   Number of violations = 41185.
+   [INFO DRT-0199]   Number of violations = 8501.
+   [INFO DRT-0199]   Number of violations = 7536.
+   [INFO DRT-0199]   Number of violations = 697.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The first global route ended without overflow (141 in ``top-route-5``), the
+hold repair added 1,045 and 1,065 buffers in the tree and route stages, and
+the detailed route was clean after nine rounds and about 45 minutes (43 rounds
+and 10 violations left in ``top-route-5``). Sign-off's routing and DRC
+checks pass on the result.
+
+The eco stage did not finish. With hold repair bounded at 2%, its
+incremental global route of the 6,805 touched nets had not ended after 45
+minutes (the process sat in the maze router), and was stopped. With setup
+and slew repair alone (157 cells resized, 12 slew buffers, 490 nets routed
+again) the detailed route stopped on ``[ERROR DRT-1231] Pin
+u_spine.g_link[0].u_link.g_entry[17].value[7]$_DFF_P_/SE does not have
+access point``, a flop that the repair had not touched. A third attempt,
+which held unchanged cells in place during legalisation and recomputed the
+access points, reported over three million violations in the first round
+and was stopped. The top's eco is therefore switched off, and the routed
+database goes to the final stage unchanged. Its extracted slack before the
+repair was:
+
+.. code-block:: text
+
+   extracted worst slack: setup -53.9 ps, hold -38.6 ps, slew misses 13
+
+The worst setup path runs from the core reset synchroniser
+(``u_core_reset.stage2``, clocked at 543 ps) through the reset's buffer tree
+to a link-buffer clock gate's enable (clocked at 401 ps), where a slow
+``AO21x1`` gives 243 ps of slew and 93 ps of gate setup. The setup repair
+had taken it to -5.5 ps by sizing alone before its detailed route stopped.
+
+The sign-off command on ``top-route-6`` (``signoff run signoff/vru.toml
+--record``) passes lock, size, placement, design, structure, crossings,
+equiv, grid, parasitics, corners, coverage, bench, exceptions, constrained,
+sdc, rtl, macros, routing, gatesim, power, DRC and levels. The crossing and
+equivalence faults of ``top-route-3`` are gone: every chain ends on a
+``clk`` flop, and the register files' clock pins hang on the clock they had.
+The first run failed crossings, equiv and routing only on their pending
+rows, under which nothing failed any more, and on two crossing entries that
+matched nothing (a shift-mode reset entry, since the command no longer
+searches the shift mode, and the slices' tied ``vret_data`` bits, which
+reach no register); both entries were removed. Shift-mode hold also
+showed the register port's crossings into ``clk`` at -437 ps, timed only
+because the two clocks are one pair in shift. Every ``clk`` register takes
+its scan input while shifting, so the shift constraints now bound those
+paths to ``D`` inputs by one shift period and leave out their hold check.
+The misses that stand:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.053883 ns, u_spine.u_core_reset.stage2 to u_spine.g_link[1].u_link.g_entry[17].u_gate.u_icg/ENA; 180 of 28819 endpoints
+                      hold/func/FF: -0.037316 ns, u_spine.g_slots[3].u_slots.vertex_count[1] to u_spine.g_slots[1].u_slots.g_row[11].codes[21]/SI; 1164 of 28812 endpoints
+   OPEN  electrical   slew/func/SS: 13 pins over; worst u_spine.u_fetch.address_line[38]/SI 0.3379 ns (at most 0.32)
+   OPEN  lvs          shorts: 4 shorts: u_spine.u_vertex.g_queue[1].u_queue.vret_data[112] to ...vret_data[32] to ...vret_data[33] to ...vret_data[73], ...
+   FAIL  clocks       slew/func/TT: 112.31 ps (at most 60), u_spine.g_link[1].u_link.g_entry[17].value[33]/CLK; 20 of 13680 pins over
+   FAIL  ir           drop/VDD: 4.6591 % (at most 2), 32.6 mV at u_slice_nw (56.106, 140.589)
+                      drop/VSS: 4.4151 % (at most 2), 30.9 mV at u_slice_ne (256.122, 140.205)
+
+The four shorts are the slice's own: its netlist ties ``vret_data[32]``,
+``[33]``, ``[73]`` and ``[112]`` to one tie net, so the four top nets that
+end on those pins meet inside each slice. The slice needs a tie cell for
+each constant output. The clock-pin slew comes from leaf nets of the link
+buffers' clock gates whose registers the placer spread along the east
+channel (one such net of eight registers spans x = 192 to 279 um). The
+spine's cells fill 68% of its rows and 75% of the channels' rows, so the
+placer moves about 2,100 of its cells into the two channels. The IR drop
+peaks at each slice's centre, where the solver draws the slice's current
+(53.6 mW from its own run) down the one M7 strap over the centre: the
+largest currents, about 10 mA a segment, run along M8 into that strap. The
+spine's own cells reach 2.7% at the north edge beside the return buffer, so
+the top's grid misses its 2% share apart from the slices too.
+
+Flat timing (``make flat-timing`` on ``top-route-6`` and ``slice-route-4``):
+
+.. code-block:: text
+
+   FLAT FAIL: SS: setup WNS -81.4 ps, TNS -20964.7 ps
+   FLAT FAIL: SS: hold WNS -54.1 ps, TNS -8324.6 ps
+   FLAT INFO: SS: clk at top: late arrival 504.9 to 606.1 ps at 13657 sinks, mean 529.8 ps over 13640 flip-flops
+   FLAT INFO: SS: clk at u_slice_nw: late arrival 519.4 to 553.5 ps at 3846 sinks, mean 494.8 ps over 3834 flip-flops
+   FLAT FAIL: SS: latest clk arrival 606.1 ps over 29041 sinks, at most 595 ps
+   FLAT FAIL: SS: clk arrival spread 101.3 ps, at most 100 ps
+   FLAT PASS: SS: mean clk arrival 516.7 ps at 1467 port registers, 545 ps expected within 30 ps
+   FLAT FAIL: TT: hold WNS -41.8 ps, TNS -10609.4 ps
+   FLAT PASS: TT: clk arrival spread 87.3 ps, at most 100 ps
+   FLAT FAIL: FF: hold WNS -38.8 ps, TNS -17976.9 ps
+   FLAT PASS: FF: clk arrival spread 78.1 ps, at most 100 ps
+
+The worst flat setup paths run from the spine into the slices' link inputs
+(-76 to -81 ps in every context). Worst actual against budget over the four
+contexts (``build/flat/port_budgets.txt``, max budget 400 ps, min budget
+20 ps for inputs and 0 ps for outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - worst late actual (ps)
+     - context
+     - worst early actual (ps)
+     - context
+   * - ``link_data``
+     - 679.0
+     - ``u_slice_nw``
+     - 39.6
+     - ``u_slice_nw``
+   * - ``link_valid``
+     - 361.9
+     - ``u_slice_ne``
+     - 47.9
+     - ``u_slice_nw``
+   * - ``link_ready``
+     - 405.9
+     - ``u_slice_ne``
+     - 18.3
+     - ``u_slice_sw``
+   * - ``sret_valid``
+     - 491.7
+     - ``u_slice_ne``
+     - 77.3
+     - ``u_slice_sw``
+   * - ``sret_ready``
+     - 513.8
+     - ``u_slice_sw``
+     - 59.0
+     - ``u_slice_sw``
+   * - ``sret_data``
+     - 696.2
+     - ``u_slice_nw``
+     - -54.7
+     - ``u_slice_sw``
+   * - ``vret_valid``
+     - 510.5
+     - ``u_slice_ne``
+     - 6.2
+     - ``u_slice_sw``
+   * - ``vret_ready``
+     - 363.2
+     - ``u_slice_ne``
+     - 38.9
+     - ``u_slice_sw``
+   * - ``vret_data``
+     - 205.3
+     - ``u_slice_nw``
+     - -65.0
+     - ``u_slice_ne``
+   * - ``rst_n``
+     - 224.2
+     - ``u_slice_sw``
+     - 58.5
+     - ``u_slice_nw``
+   * - ``scan_in``, ``scan_out``
+     - 666.0, 558.3
+     - ``u_slice_nw``
+     - 5.7, 40.9
+     - ``u_slice_se``, ``u_slice_sw``
+
+Eight port groups are over their late budget and three under their early
+one. The rebudget that the specification asks for (close, run flat timing,
+rebudget once, close again) has not been made, because the spine's side of
+these paths, not the budget split, is what misses: the link and return
+registers stand in the channels and on gated branches that arrive up to
+100 ps after the slices' registers.
+
+The own checks on ``top-route-6``: ``make check-routed LEVEL=vru`` passes
+(SLVT 0 of 51,404 cells, ``clk`` insertion 528.5 ps at SS, routed
+utilization 86.56% with the slices counted whole), and ``scan-top-3``
+shifts all 20 chains (see Scan shift).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-route-3``
+     - ``top-route-6``
+   * - detailed-route violations left
+     - 10,758
+     - 0
+   * - first global route overflow
+     - 0
+     - 0
+   * - setup WNS at SS, routed
+     - -43.2 ps
+     - -53.9 ps
+   * - hold WNS, routed
+     - -37.0 ps (FF)
+     - -37.9 ps (SS), -37.3 ps (FF)
+   * - pins over the slew limit at SS
+     - 36
+     - 13
+   * - LVS shorts
+     - 556
+     - 4
+   * - flat setup and hold WNS at SS
+     - -72.2 ps, -46.7 ps
+     - -81.4 ps, -54.1 ps
+   * - latest flat clock arrival at SS
+     - 596.4 ps
+     - 606.1 ps

@@ -85,12 +85,6 @@ reason = "the only writable field is CTRL.enable in bit 0, and a write to ERROR_
 
 # resets
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "cfg_rst_n"]
-reason = "test mode takes both reset pins past their synchronisers to the registers, and the tester holds them steady while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 reason = "both resets are asserted asynchronously at the unit's pins, and each is sampled by its own domain's two-stage synchroniser (rst_n on clk, cfg_rst_n on cfg_clk)"
@@ -117,12 +111,6 @@ reason = "held at the pins from before reg_req until reg_ack, and taken by clk r
 scheme = "qualified"
 from = ["u_spine.u_registers.read_data*"]
 reason = "held in clk registers while the acknowledge is high, and taken into reg_rdata only on the first cycle of the synchronised acknowledge"
-
-# slot field bits that are the lane number
-[[crossing]]
-scheme = "static"
-from = ["u_slice_*.vret_data[32]", "u_slice_*.vret_data[33]", "u_slice_*.vret_data[73]", "u_slice_*.vret_data[112]"]
-reason = "the low two bits of a vertex lane's slot field equal the lane number or are 0, so the slice ties these four outputs low and they carry no clock"
 
 # drivers and loads of every port, from the unit's constraints
 [[timing.port]]

@@ -12,15 +12,15 @@ built in the ASAP7 PDK at 1.0 GHz at the slow corner.
 
 The design is **not signed off**. The slice, rebuilt from an empty build
 folder, is routed to GDS and passes every check of the sign-off command
-(`slice-route-4`, SIGNOFF PASS). The top is routed to GDS with 10,758
-detailed-route violations left (`top-route-3`, against an earlier slice),
-its spine's clock tree leaves setup misses of 43 ps and hold misses of up to
-37 ps, flat timing across both levels fails on slack and on seven slice port
+(`slice-route-4`, SIGNOFF PASS). The top is routed to GDS against that slice
+with no detailed-route violation and passes sign-off's DRC, routing,
+equivalence, crossing and structure checks (`top-route-6`). It misses on
+timing (setup -53.9 ps, hold -37.9 ps), on 13 slew and 20 clock-pin slew
+limits, on four shorts through the slices' shared tie net, and on IR drop
+(4.66% against its 2% share). Flat timing across both levels misses on slack,
+on the latest clock arrival (606.1 ps against 595) and on eight slice port
 budgets, and the spine's scan chains are longer than the specification
-allows. A later top run against the current slice (`top-route-5`) had
-brought the detailed route down to 10 violations after 43 rounds when this
-was written, and
-its figures are in `runs/`. Each miss stands in `signoff/pending` with its figure. The
+allows. Each miss stands in `signoff/pending` with its figure. The
 specification and the other documents are in `doc/` (reStructuredText,
 starting at `doc/index.rst`), and the run records in `runs/`.
 
@@ -35,23 +35,23 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +0.2 ps setup at SS, +16.2 ps hold at FF; top -43.2 ps setup, -37.0 ps hold; flat -72.2 ps setup, -46.7 ps hold | `slice-route-4`, `top-route-3` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice +0.2 ps setup at SS, +16.2 ps hold at FF; top -53.9 ps setup, -37.9 ps hold; flat -81.4 ps setup, -54.1 ps hold | `slice-route-4`, `top-route-6` |
 | slice batch time, strip-ordered list | at most 32 cycles (40 at 4 banks) | 24.17 cycles (slice bench), 28.00 on every slice in the unit | slice bench `workload`, `top-workload-2` |
 | unit rate | about 12 indices a cycle | 13.71 | `top-workload-2` |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8) | `slice-synth-hb4`, `slice-synth-hb8` |
 | cells | slice about 24,000, spine about 16,000 | slice 25,424, spine 45,631 after synthesis | `slice-route-4`, `top-place-2` |
-| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 957 to 959; spine 3,410 to 3,448 (open) | `slice-route-4`, `top-route-3` |
-| scan shift | every chain shifts at its stitched length | slice 4 of 4 (`slice-route-4`), top 20 of 20 (`scan-top-2`) | `slice-route-4`, `scan-top-2` |
+| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 957 to 959; spine 3,410 to 3,448 (open) | `slice-route-4`, `top-route-6` |
+| scan shift | every chain shifts at its stitched length | slice 4 of 4, top 20 of 20 | `slice-route-4`, `scan-top-3` |
 | slice utilization | 54% within 2 points, routed | 54.99% | `slice-route-4` |
-| outline | slice about 1.3:1, unit about 1.6:1 | slice 110.052 x 85.32 um (9,390 um2), unit 312.264 x 184.8 um (57,707 um2; spine 90 um, planned 70) | `slice-route-2`, `top-route-3` |
-| channels between slices | at most 12 um | 11.69 um | `top-route-3` |
-| keep-out | 25 x 30 um, no cells, no M1 to M6 | held (floorplan check) | `top-place-2` |
-| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; port-register arrival within 30 ps of the integration notes at every corner; seven slice port groups over budget in flat timing (open) | `top-route-3` |
-| SLVT share | at most 35% a level | slice 0%, top 0% routed | `slice-route-4`, `top-route-3` |
-| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 250 ps | slice alone 229.0 ps insertion, 45.7 ps skew at SS; flat latest arrival 596.4 ps, spread over 100 ps (open) | `slice-route-4`, `top-route-3` |
-| static IR drop | 1% slice, 2% top | slice 0.86% VDD; top not recorded | `slice-route-4` |
+| outline | slice about 1.3:1, unit about 1.6:1 | slice 110.052 x 85.32 um (9,390 um2), unit 312.264 x 184.8 um (57,707 um2; spine 90 um, planned 70) | `slice-route-4`, `top-route-6` |
+| channels between slices | at most 12 um | 11.69 um | `top-route-6` |
+| keep-out | 25 x 30 um, no cells, no M1 to M6 | held, obstructions on each layer's tracks, 1.08 um placement halo (floorplan check) | `top-route-6` |
+| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; port-register arrival within 30 ps of the integration notes at every corner; eight slice port groups over budget in flat timing (open) | `top-route-6` |
+| SLVT share | at most 35% a level | slice 0%, top 0% routed | `slice-route-4`, `top-route-6` |
+| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 250 ps | slice alone 229.0 ps insertion, 45.7 ps skew at SS; flat latest arrival 606.1 ps, spread 101.3 ps at SS, 87.3 ps at TT, 78.1 ps at FF (open) | `slice-route-4`, `top-route-6` |
+| static IR drop | 1% slice, 2% top | slice 0.86% VDD; top 4.66% VDD, 4.42% VSS at the slices' centres (open) | `slice-route-4`, `top-route-6` |
 | coverage | 90% of lines and branches a level | slice 100% lines, 99.4% branches; top 100% lines and branches | `slice-route-4`, top bench with `scan_reset` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top fails structure, crossings, electrical, slack, equiv, LVS and routing; drc, IR and others not recorded | `slice-route-4`, `top-route-3` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top fails slack, electrical, clocks, LVS and IR | `slice-route-4`, `top-route-6` |
 
 Open misses stand in `signoff/pending` with their figures.
 
