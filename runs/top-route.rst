@@ -411,7 +411,13 @@ showed the register port's crossings into ``clk`` at -437 ps, timed only
 because the two clocks are one pair in shift. Every ``clk`` register takes
 its scan input while shifting, so the shift constraints now bound those
 paths to ``D`` inputs by one shift period and leave out their hold check.
-The misses that stand:
+Run again with the pending rows brought up to date, the command gives:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vru (not signed off): 23 passed; open: ir, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+The misses that stand, each with its pending row:
 
 .. code-block:: text
 
@@ -419,8 +425,8 @@ The misses that stand:
                       hold/func/FF: -0.037316 ns, u_spine.g_slots[3].u_slots.vertex_count[1] to u_spine.g_slots[1].u_slots.g_row[11].codes[21]/SI; 1164 of 28812 endpoints
    OPEN  electrical   slew/func/SS: 13 pins over; worst u_spine.u_fetch.address_line[38]/SI 0.3379 ns (at most 0.32)
    OPEN  lvs          shorts: 4 shorts: u_spine.u_vertex.g_queue[1].u_queue.vret_data[112] to ...vret_data[32] to ...vret_data[33] to ...vret_data[73], ...
-   FAIL  clocks       slew/func/TT: 112.31 ps (at most 60), u_spine.g_link[1].u_link.g_entry[17].value[33]/CLK; 20 of 13680 pins over
-   FAIL  ir           drop/VDD: 4.6591 % (at most 2), 32.6 mV at u_slice_nw (56.106, 140.589)
+   OPEN  clocks       slew/func/TT: 112.31 ps (at most 60), u_spine.g_link[1].u_link.g_entry[17].value[33]/CLK; 20 of 13680 pins over
+   OPEN  ir           drop/VDD: 4.6591 % (at most 2), 32.6 mV at u_slice_nw (56.106, 140.589)
                       drop/VSS: 4.4151 % (at most 2), 30.9 mV at u_slice_ne (256.122, 140.205)
 
 The four shorts are the slice's own: its netlist ties ``vret_data[32]``,

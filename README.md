@@ -51,7 +51,7 @@ estimates. Placement figures have ideal clocks.
 | skew and insertion delay | 100 ps, 595 ps across both levels; slice share 250 ps | slice alone 229.0 ps insertion, 45.7 ps skew at SS; flat latest arrival 606.1 ps, spread 101.3 ps at SS, 87.3 ps at TT, 78.1 ps at FF (open) | `slice-route-4`, `top-route-6` |
 | static IR drop | 1% slice, 2% top | slice 0.86% VDD; top 4.66% VDD, 4.42% VSS at the slices' centres (open) | `slice-route-4`, `top-route-6` |
 | coverage | 90% of lines and branches a level | slice 100% lines, 99.4% branches; top 100% lines and branches | `slice-route-4`, top bench with `scan_reset` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top fails slack, electrical, clocks, LVS and IR | `slice-route-4`, `top-route-6` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF OPEN, 23 checks pass, slack, electrical, clocks, LVS and IR open | `slice-route-4`, `top-route-6` |
 
 Open misses stand in `signoff/pending` with their figures.
 
