@@ -296,8 +296,8 @@ that its branches arrive together. The tree builder's level balancing
 same arrivals, 576.5 ps latest at SS, so it is not used.
 
 The flat timing script now takes every sink's arrival on the rising edge,
-the tree's own delay, and leaves the lockup latches out of the mean; it has
-not been run again since ``top-route-3``. The top's sign-off configuration
+the tree's own delay, and leaves the lockup latches out of the mean; it
+was next run on ``top-route-6``. The top's sign-off configuration
 now lists the lockup latches, the 24 constant outputs and the 77 unread
 inputs with their reasons. The structure check alone, run on the layout of
 ``top-route-3`` with those entries, passed all its items and failed only on
