@@ -60,7 +60,7 @@ scan_inputs = flow/scan.tcl $(ROUTE_COMMON)
 place_inputs = flow/place.tcl flow/report.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pins.tcl)
 cts_inputs = flow/cts.tcl $(ROUTE_COMMON)
 route_inputs = flow/route.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl)
-eco_inputs = flow/eco.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
+eco_inputs = flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
 final_inputs = flow/final.tcl $(ROUTE_COMMON)
 abstract_inputs = flow/abstract.tcl flow/views.tcl $(ROUTE_COMMON)
 
@@ -217,13 +217,16 @@ handoff: final abstract
 	if [ -f $(BUILD)/pin_order.txt ]; then cp $(BUILD)/pin_order.txt $(HANDOFF)/; fi
 
 # every level from its sources to GDS, the sign-off command on each, and the project's own checks. A failing
-# step does not stop the others; the target fails at the end if any did
+# step does not stop the others; the target fails at the end if any did. Each level is built at the thread
+# count of its recorded run (runs/index.rst), since a route repeats exactly only at the same count
+SLICE_THREADS ?= 8
+TOP_THREADS ?= 12
 SIGNOFF_STEPS = \
-  "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice handoff" \
+  "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice THREADS=$(SLICE_THREADS) handoff" \
   "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice check-routed" \
   "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice scan-sim" \
   "signoff run signoff/vru_slice.toml -j $(THREADS) --out build/signoff/vru_slice" \
-  "$(MAKE) LEVEL=vru BUILD=build/vru handoff" \
+  "$(MAKE) LEVEL=vru BUILD=build/vru THREADS=$(TOP_THREADS) handoff" \
   "$(MAKE) LEVEL=vru BUILD=build/vru check-routed" \
   "$(MAKE) LEVEL=vru BUILD=build/vru scan-sim" \
   "signoff run signoff/vru.toml -j $(THREADS) --out build/signoff/vru" \

@@ -93,24 +93,40 @@ nets on cells that were added, resized or moved. A cell that legalisation
 moved can take the access points of an untouched neighbour's pin, and the
 detailed router then stops before its first round (DRT-1231). The eco then
 takes the wires off that pin's cell and routes again, at most eight times.
-At the top the eco's route ended with 4,086 violations (``top-route-9``),
-so the top's eco makes threshold swaps alone (``eco_threshold_only``). The
-kit's threshold flavours of a cell differ only in their implant layers, so
-every wire can stand and nothing is placed or routed again. The repair's
-trial moves, kept or undone, take the wires off the nets of every cell that
-they try (1,242 nets in ``top-route-9``), so the stage reads the routed
-database a second time, makes the same swaps on it, and writes that copy.
-It fails if a swap would move, rewire or resize a cell, or if a net of the
-copy loses its wire. The repair's last pass, which sizes cells up, is
-skipped: in its first run it turned two ``AO21x1`` into ``AO21x2``, and the
-stage stopped.
+The eco reads the constraints again once the extracted parasitics are in,
+since the register that the port delays count from (``at_mean_arrival``) is
+picked when the constraints are read. Picked on the netlist without wires,
+it gave the eco 19 ps more setup slack at ``l2_rdata[455]`` than the sign-off
+command found (``top-eco-1``).
+
+At the top the eco repairs by difference (``eco_by_difference``,
+``flow/eco_difference.tcl``). The repairs' trial moves, kept or undone, take
+the wires off the nets of every cell that they try (1,242 nets in
+``top-route-9``), so the repairs run on the session's copy of the routed
+database, legalisation moves only new and changed cells (the others are
+locked while it runs), and the result is compared cell by cell with the
+database as read. The differences (new cells and nets, new masters, moves and
+pin connections) are then made on a fresh copy of the routed database. The
+stage stops unless both copies then hold the same cells at the same places
+and the same pins on every net, writes the copy as ``7_eco_placed.odb``, and
+routes it in a session of its own (``flow/eco_route.tcl``), since the router
+works on the session's database. On the fresh copy only the nets of new,
+moved or resized cells and the nets whose pins changed lose their wires, but
+the detailed route that started from the other nets' wires stayed at 782
+violations for sixty rounds (``top-eco-1``), so the top routes every signal
+net again there (``eco_reroute_all``). A level may instead set
+``eco_threshold_only``, which makes threshold swaps alone on the fresh copy:
+the kit's threshold flavours of a cell differ only in their implant layers,
+so every wire stands and nothing is placed or routed again. The top used it
+for ``top-route-9``, which left hold and slew misses that need new cells.
 Each timing view is written in a session with one corner loaded and
 without a driving cell on the clock, and a view whose clock pin has no tree
 path is refused.
 
 The top has its own route settings in ``flow/vru/route.tcl``: both routers
-run through remaining overflow with fewer rounds, and the eco stage leaves
-hold to the tree and route stages (Run records, Top routing).
+run through remaining overflow with fewer rounds, and violations left by the
+detailed router are reported rather than stopping the stage (Run records, Top
+routing).
 
 Make targets
 ------------
@@ -175,7 +191,11 @@ Make targets
        failing step does not stop the others, and the target fails at the
        end if any did
 
-``THREADS`` (default 8) is passed to every OpenROAD session. A run repeats exactly only at the same thread count. The slice runs from ``slice-route-5`` on use 8, and each top run names its count in its record. ``CORNERS``
+``THREADS`` (default 8) is passed to every OpenROAD session. A run repeats
+exactly only at the same thread count. The slice runs from ``slice-route-5``
+on use 8, and each top run names its count in its record. ``make signoff``
+builds the slice at ``SLICE_THREADS`` (default 8) and the top at
+``TOP_THREADS`` (default 12), the counts of the recorded runs. ``CORNERS``
 (default ``SS TT FF``) lists the corners of the timing models. ``BUILD``
 defaults to ``build/$(LEVEL)``. ``RTL_LIST`` names a file that replaces the
 level's source list, for bring-up on other sources. ``SLICE_VIEWS`` names a

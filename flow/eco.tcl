@@ -36,6 +36,12 @@ foreach corner $corners {
   write_spef $build/7_eco_$corner.spef
   read_spef -corner $corner $build/7_eco_$corner.spef
 }
+# the constraints again: port delays count from the register nearest the mean clock arrival, which the timer
+# picked on the netlist without wires when the database was loaded. In top-eco-1 that left the eco reading
+# l2_rdata[455] at -2.9 ps or better where sign-off read -21.8 ps
+foreach file $sdc_files {
+  read_sdc $file
+}
 report_timing_summary $build/reports/7_eco_pre_repair
 
 # the repair also sees the shift paths, so the scan controls are free
@@ -123,6 +129,8 @@ if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists ec
     error "the threshold swaps took wires off [expr {[unwired_nets $routed_block] - $unwired}] nets of the routed database"
   }
   puts "threshold swaps: [expr {[llength $swaps] / 2}] cells, made on the routed database with every wire kept"
+} elseif {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists eco_by_difference] && $eco_by_difference} {
+  source flow/eco_difference.tcl
 } elseif {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
 
   # the incremental route starts ahead of every repair, so that the nets that the repairs create get global
@@ -178,99 +186,16 @@ if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists ec
   puts "nets routed again: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
-  if {![info exists route_iterations]} {
-    set route_iterations 64
-  }
-  # a cell that legalisation moved can take the access points of an untouched neighbour's pin, and the router
-  # then stops before its first round (DRT-1231). The blocked pin's cell loses the wires of its nets, and the route starts again
-  set access_retries 0
-  set access_misses [dict create]
-  while 1 {
-    # the error carries only its number, so the router's messages go to a file of their own, which is closed
-    # and read after a failure
-    set route_log $build/logs/7_eco_detailed_route.log
-    utl::teeFileBegin $route_log
-    set failed [catch {detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter $route_iterations \
-      -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} break
-    set blocked ""
-    if {[string match *DRT-1231* $message]} {
-      set channel [open $route_log]
-      set text [read $channel]
-      close $channel
-      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
-        set blocked $pin
-      }
-    }
-    if {$blocked eq "" || [incr access_retries] > 8} {
-      error $message
-    }
-    set blocked [string map {\\ {}} $blocked]
-    set found ""
-    foreach inst [$block getInsts] {
-      if {[string map {\\ {}} [$inst getName]] eq $blocked} {
-        set found $inst
-        break
-      }
-    }
-    if {$found eq ""} {
-      error "no instance $blocked for the pin without access point: $message"
-    }
-    # the same pin again: its neighbours within 2 um lose their wires too
-    dict incr access_misses $blocked
-    set cells [list $found]
-    if {[dict get $access_misses $blocked] > 1} {
-      set box [$found getBBox]
-      set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-      foreach inst [$block getInsts] {
-        set other [$inst getBBox]
-        if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
-            [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
-          lappend cells $inst
-        }
-      }
-    }
-    foreach cell $cells {
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-    puts "pin without access point on $blocked, the nets of [llength $cells] cells routed again"
-  }
-
-  set fillers {}
-  foreach vt {R L SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-
-  set markers [detailed_route_num_drvs]
-  puts "router markers $markers"
-  if {$markers} {
-    if {[info exists allow_congestion] && $allow_congestion} {
-      puts "WARNING: $markers routing violations remain after the repair, see $build/reports/7_eco_drc.rpt"
-    } else {
-      write_db $build/7_eco_failed.odb
-      error "$markers routing violations remain after the repair, see $build/reports/7_eco_drc.rpt"
-    }
-  }
-  if {[check_antennas -report_file $build/reports/7_eco_antennas.txt]} {
-    write_db $build/7_eco_failed.odb
-    error "antenna violations after the repair, see $build/reports/7_eco_antennas.txt"
-  }
+  source flow/eco_tail.tcl
 }
 
-report_cells $build/reports/7_eco_cells.txt
-if {[info exists routed]} {
+if {[info exists eco_routed_file]} {
+  # the repaired copy, routed and reported in its own session
+  file rename -force $eco_routed_file $build/7_eco.odb
+} elseif {[info exists routed]} {
+  report_cells $build/reports/7_eco_cells.txt
   odb::write_db $routed $build/7_eco.odb
 } else {
+  report_cells $build/reports/7_eco_cells.txt
   write_db $build/7_eco.odb
 }

@@ -1,6 +1,14 @@
-# threshold swaps alone
+# repair by difference (flow/eco_difference.tcl)
 # the eco's sizing of 141 cells took setup from -101.1 to -2.9 ps on extracted parasitics, but the repair had
 # taken the wires off the nets of every cell that it tried, and the incremental detailed route that followed
-# ended with 4,086 violations where the route stage had left none (top-route-9). A swap between the kit's
-# threshold flavours keeps every footprint, so the stage makes the swaps again on the routed database
-set eco_threshold_only 1
+# ended with 4,086 violations where the route stage had left none (top-route-9). Threshold swaps alone, made
+# again on a fresh copy of the routed database, kept every wire but left setup at -21.7 ps, hold at -24.6 ps and
+# five slew misses at sign-off. The repairs now run with sizing and hold buffers, and only their differences are
+# made on a fresh copy, whose untouched nets keep their wires
+set eco_by_difference 1
+
+# the detailed route of the repaired copy, starting from the untouched nets' wires, came down from 3,092 to 782
+# violations in five rounds and then stayed at 782 for sixty (top-eco-1: 99 hold buffers, 141 resized cells, 310
+# nets routed again). Shorts and end-of-line spacing around the new buffers on the vertex queues' return data
+# were the most of them. Every signal net is routed again, as in the route stage, which converged
+set eco_reroute_all 1
