@@ -93,11 +93,13 @@ nets on cells that were added, resized or moved. A cell that legalisation
 moved can take the access points of an untouched neighbour's pin, and the
 detailed router then stops before its first round (DRT-1231). The eco then
 takes the wires off that pin's cell and routes again, at most eight times.
-The eco reads the constraints again once the extracted parasitics are in,
-since the register that the port delays count from (``at_mean_arrival``) is
-picked when the constraints are read. Picked on the netlist without wires,
-it gave the eco 19 ps more setup slack at ``l2_rdata[455]`` than the sign-off
-command found (``top-eco-1``).
+At the top (``eco_constraints_again``) the eco reads the constraints again
+once the extracted parasitics are in, since the register that the port delays
+count from (``at_mean_arrival``) is picked when the constraints are read.
+Picked on the netlist without wires, it gave the eco 19 ps more setup slack at
+``l2_rdata[455]`` than the sign-off command found (``top-eco-1``). The slice's
+signed-off eco (``slice-route-5``) ran without it, and the slice has not been
+rerun with it.
 
 At the top the eco repairs by difference (``eco_by_difference``,
 ``flow/eco_difference.tcl``). The repairs' trial moves, kept or undone, take

@@ -38,9 +38,12 @@ foreach corner $corners {
 }
 # the constraints again: port delays count from the register nearest the mean clock arrival, which the timer
 # picked on the netlist without wires when the database was loaded. In top-eco-1 that left the eco reading
-# l2_rdata[455] at -2.9 ps or better where sign-off read -21.8 ps
-foreach file $sdc_files {
-  read_sdc $file
+# l2_rdata[455] at -2.9 ps or better where sign-off read -21.8 ps. A level turns this on with
+# eco_constraints_again; the slice's signed-off eco (slice-route-5) ran without it
+if {[info exists eco_constraints_again] && $eco_constraints_again} {
+  foreach file $sdc_files {
+    read_sdc $file
+  }
 }
 report_timing_summary $build/reports/7_eco_pre_repair
 

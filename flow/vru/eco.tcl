@@ -12,3 +12,6 @@ set eco_by_difference 1
 # nets routed again). Shorts and end-of-line spacing around the new buffers on the vertex queues' return data
 # were the most of them. Every signal net is routed again, as in the route stage, which converged
 set eco_reroute_all 1
+
+# the constraints are read again once the extracted parasitics are in (flow/eco.tcl)
+set eco_constraints_again 1
