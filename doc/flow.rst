@@ -97,7 +97,7 @@ At the top (``eco_constraints_again``) the eco reads the constraints again
 once the extracted parasitics are in, since the register that the port delays
 count from (``at_mean_arrival``) is picked when the constraints are read.
 Picked on the netlist without wires, it gave the eco 19 ps more setup slack at
-``l2_rdata[455]`` than the sign-off command found (``top-eco-1``). The slice's
+``l2_rdata[455]`` than the sign-off command found (``top-eco-9a``). The slice's
 signed-off eco (``slice-route-5``) ran without it, and the slice has not been
 rerun with it.
 
@@ -115,8 +115,12 @@ routes it in a session of its own (``flow/eco_route.tcl``), since the router
 works on the session's database. On the fresh copy only the nets of new,
 moved or resized cells and the nets whose pins changed lose their wires, but
 the detailed route that started from the other nets' wires stayed at 782
-violations for sixty rounds (``top-eco-1``), so the top routes every signal
-net again there (``eco_reroute_all``). A level may instead set
+violations for sixty rounds (``top-eco-9a``), so the top routes every signal
+net again there (``eco_reroute_all``). Routing every net again moves the slack
+that the repair left (setup from -2.9 ps on the eco's estimate to -13.0 ps
+at sign-off in ``top-eco-9b``), so the
+level sets wider repair margins (``eco_setup_margin`` 20 ps,
+``eco_hold_margin`` 15 ps and ``eco_slew_margin`` 10%; 5 each by default). A level may instead set
 ``eco_threshold_only``, which makes threshold swaps alone on the fresh copy:
 the kit's threshold flavours of a cell differ only in their implant layers,
 so every wire stands and nothing is placed or routed again. The top used it

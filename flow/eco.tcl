@@ -37,7 +37,7 @@ foreach corner $corners {
   read_spef -corner $corner $build/7_eco_$corner.spef
 }
 # the constraints again: port delays count from the register nearest the mean clock arrival, which the timer
-# picked on the netlist without wires when the database was loaded. In top-eco-1 that left the eco reading
+# picked on the netlist without wires when the database was loaded. In top-eco-9a that left the eco reading
 # l2_rdata[455] at -2.9 ps or better where sign-off read -21.8 ps. A level turns this on with
 # eco_constraints_again; the slice's signed-off eco (slice-route-5) ran without it
 if {[info exists eco_constraints_again] && $eco_constraints_again} {

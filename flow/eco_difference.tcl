@@ -6,16 +6,24 @@
 # the nets whose pins changed, lose their wires there, and the copy is routed in a session of its own
 # (flow/eco_route.tcl). Sourced by flow/eco.tcl with before, cell_state and the slacks in scope
 
+# margins (ps, and percent for slew and capacitance), which a level may widen where its route moves after the repair
+foreach {name value} {eco_setup_margin 5 eco_hold_margin 5 eco_slew_margin 5} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 if {$slew_misses > 0} {
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 }
 # setup by sizing and threshold swaps, with the scan controls low, as functional mode times it (flow/route.tcl)
 foreach port $test_ports {
   set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
 foreach port $test_ports {
   unset_case_analysis [get_ports $port]
 }
@@ -23,14 +31,14 @@ if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
 if {[info exists hold_buffer_percent]} {
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
+  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
     puts "hold repair stopped at $hold_buffer_percent% new buffers"
   }
 } else {
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 if {[info exists hold_cells]} {
   set_dont_use $hold_cells

@@ -8,10 +8,17 @@
 set eco_by_difference 1
 
 # the detailed route of the repaired copy, starting from the untouched nets' wires, came down from 3,092 to 782
-# violations in five rounds and then stayed at 782 for sixty (top-eco-1: 99 hold buffers, 141 resized cells, 310
+# violations in five rounds and then stayed at 782 for sixty (top-eco-9a: 99 hold buffers, 141 resized cells, 310
 # nets routed again). Shorts and end-of-line spacing around the new buffers on the vertex queues' return data
 # were the most of them. Every signal net is routed again, as in the route stage, which converged
 set eco_reroute_all 1
 
 # the constraints are read again once the extracted parasitics are in (flow/eco.tcl)
 set eco_constraints_again 1
+
+# routing every net again moved the slack after the repair: setup from -2.9 to -13.0 ps at SS (20 endpoints),
+# hold from +5.0 to -3.1 ps at FF (7 endpoints), and six pins came out up to 3.1 ps over the slew limit
+# (top-eco-9b, sign-off). The repairs aim that much further
+set eco_setup_margin 20
+set eco_hold_margin 15
+set eco_slew_margin 10
