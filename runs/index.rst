@@ -291,6 +291,36 @@ an estimate.
      - 0
      - 49,195
      - Top routing
+   * - ``top-eco-9a``
+     - top, eco by difference, incremental route
+     - eco, 782 violations
+     - -21.8 (sign-off)
+     -
+     - +5.3
+     - 0
+     - 782
+     - 49,207
+     - Top routing
+   * - ``top-eco-9b``
+     - top, eco by difference, every net routed again
+     - GDS, sign-off
+     - -13.0 (sign-off)
+     - -60
+     - -3.1
+     - 0
+     - 0
+     - 49,206
+     - Top routing
+   * - ``top-eco-9c``
+     - top, eco by difference, wider margins
+     - GDS, sign-off
+     - -6.1 (sign-off)
+     - -20
+     - +6.6
+     - 0
+     - 0
+     - 49,300
+     - Top routing
    * - ``top-place-0``
      - top, 70-um spine
      - placement, failed
