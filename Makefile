@@ -60,7 +60,7 @@ scan_inputs = flow/scan.tcl $(ROUTE_COMMON)
 place_inputs = flow/place.tcl flow/report.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pins.tcl)
 cts_inputs = flow/cts.tcl $(ROUTE_COMMON)
 route_inputs = flow/route.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl)
-eco_inputs = flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
+eco_inputs = flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
 final_inputs = flow/final.tcl $(ROUTE_COMMON)
 abstract_inputs = flow/abstract.tcl flow/views.tcl $(ROUTE_COMMON)
 
