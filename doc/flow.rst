@@ -53,9 +53,13 @@ Stages
      - ``flow/eco.tcl``
      - ``7_route.odb``
      - ``7_eco.odb``
+   * - touch-up (top only)
+     - ``flow/eco.tcl`` with ``flow/vru/touchup.tcl``
+     - ``7_eco.odb``
+     - ``7_touchup.odb``
    * - final
      - ``flow/final.tcl``
-     - ``7_eco.odb``
+     - ``7_touchup.odb`` where the level has a touch-up, else ``7_eco.odb``
      - ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final_CORNER.spef``, ``8_final.gds``
    * - views
      - ``flow/abstract.tcl`` on a placed database, ``flow/views.tcl`` on ``8_final.odb``
@@ -87,7 +91,8 @@ global-route wires, routes, checks antennas and fills. Where a level names
 ``hold_cells`` (the top names the kit's ``HB*xp67`` hold buffers, which the
 fractional-drive pattern bars elsewhere), the tree and route stages free those
 cells for their hold repair alone. The eco stage extracts the routed level,
-repairs slew by buffering, setup by sizing and threshold swaps and, unless the
+repairs slew by buffering, setup by sizing and threshold swaps (at the top
+also by buffering and cloning) and, unless the
 level sets ``eco_hold_repair`` to 0, hold by buffers, and reroutes only the
 nets on cells that were added, resized or moved. A cell that legalisation
 moved can take the access points of an untouched neighbour's pin, and the
@@ -125,6 +130,33 @@ level sets wider repair margins (``eco_setup_margin`` 20 ps,
 the kit's threshold flavours of a cell differ only in their implant layers,
 so every wire stands and nothing is placed or routed again. The top used it
 for ``top-route-9``, which left hold and slew misses that need new cells.
+Ahead of the repairs the top's eco balances the ``clk`` arrivals across
+both levels on the routed tree (``flow/clock_balance.tcl``). The tree builder
+balances on its own wire estimates, and after routing two gated branches of
+the vertex queues arrived up to 628.4 ps after the ``clk`` pin at SS, while
+the SW slice's registers arrived from 468.7 ps (flat timing of
+``top-eco-9c``). The step reads late arrivals at SS from the extracted
+parasitics, counts a slice's registers as its clock pin's arrival plus the
+least and most insertion inside the slice, and brings every sink into a
+window (``clock_balance_low`` 495 ps to ``clock_balance_high`` 580 ps at the
+top). A clock gate whose branch is late gets the weakest of the kit's LVT
+gates that brings it under (ICGx2 to ICGx4, for the synthesised ICGx1 in
+RVT), which also gives its enable more setup time. A late branch that holds
+no gate may move up its chain of buffers, onto a net at most 30 um away. A
+branch or sink that arrives early gets buffers ahead of it, as many as fit
+under the window's top. A gate's own clock is never taken earlier, since its
+enable would lose as much setup time. Arrivals on the nets that the step
+changes are read without their wires, so the window lies 15 ps inside the
+limits of the specification's clock tree.
+
+The top's touch-up stage runs the eco's steps once more on the eco's routed
+database, with its own settings (``flow/vru/touchup.tcl``): setup by sizing
+alone with a 5 ps margin, hold and slew with 5 ps and 10%, and only the
+changed nets routed again, so that the rest of the route and its timing
+stand. The full route after the eco moved single paths by more than its
+20 ps margin (``top-eco-9e``: setup -2.7 ps and 12 slew misses at sign-off
+where the eco's estimate had left +20 ps and none).
+
 Each timing view is written in a session with one corner loaded and
 without a driving cell on the clock, and a view whose clock pin has no tree
 path is refused.
@@ -179,7 +211,7 @@ Make targets
      - the protocol models, outside CI
    * - ``make times``
      - the run time of each stage
-   * - ``cts``, ``route``, ``eco``, ``final``
+   * - ``cts``, ``route``, ``eco``, ``touchup``, ``final``
      - the level up to that stage, ``final`` with its GDS
    * - ``make check-routed``
      - utilization, SLVT share, insertion delay and skew of the routed level
@@ -281,9 +313,14 @@ The generic scripts take everything that belongs to a level from
      - route and eco
      - global-route rounds, and whether violations left by the detailed
        router stop the stage
+   * - ``touchup.tcl`` (top only)
+     - touch-up
+     - the settings of the touch-up stage, which runs only where this file
+       exists
    * - ``eco.tcl`` (top only)
      - eco
-     - the kind of repair that the eco makes at this level
+     - the kind of repair that the eco makes at this level, its margins, and
+       the window of the clock balance
 
 The top's ``config.tcl`` reads the slice's size from its LEF and sets the
 core to two slices and the spine (100 um) wide and two slices and the channel
@@ -608,26 +645,29 @@ it, the delays carry a reference register near the mean, and the file must be
 read again once the tree is built (``set ::clock_tree_built 1``). The shift
 mode keeps the functional budgets, since its chains use the same spine wires.
 
-Clock tree hand-over
---------------------
+Clock tree
+----------
 
-The tree is not part of this flow yet. The tree builder puts SRAMs on one
-macro tree of their own, which clocked them well before the flops in earlier
-ASAP7 blocks. The SRAMs' ``rclk`` and ``wclk`` pins must therefore be
-disconnected before ``clock_tree_synthesis`` and hung on the register tree
-after it. The tree should be routed and estimated on M5, as the placement
-already assumes. After the tree, the constraints are read again with
-``::clock_tree_built`` set, so that the clocks are propagated, the slice's
-port budgets take their reference register and the top's ``clk`` drops the
-ideal latency that stands in for the tree. Hold is then repaired at the fast
-corner with room for about five buffers on each SRAM input, whose hold
-requirement is about 50 ps.
+The tree stage takes the register files' clock pins off the clock net before
+``clock_tree_synthesis``, since the tree builder gives macros a tree of their
+own, which clocked them well before the flops in earlier ASAP7 blocks. After
+the tree each pin is hung on a ``BUFx12`` of its own, fed from the net of the
+leaf buffer of the nearest flop on the same clock, or at the top (with
+``macro_clock_advance``) from a higher net up to 100 ps ahead of that leaf.
+Hardened slices stay on the tree, which reads their insertion delay from
+their timing views. The tree is built from ``BUFx4`` to ``BUFx12`` with a
+``BUFx16f`` root in the first threshold flavour and is routed on M5 and M6.
+At the top a tree buffer more than 10 um (``clock_buffer_reach``) from the
+middle of its sinks is moved there. The constraints are then read again with
+``::clock_tree_built`` set, so that the clocks are propagated and the port
+budgets take their reference register, and setup and hold are repaired. The
+top's eco balances the routed tree across both levels (Stages).
 
 Placed result
 -------------
 
-The figures are from ``make LEVEL=vru_slice place`` with 4 threads (run
-``slice-place-1``). They rest on the typical-only SRAM Liberty and on ideal
+The figures are from the slice's first placement, ``make LEVEL=vru_slice
+place`` with 4 threads (run ``slice-place-1``). They rest on the typical-only SRAM Liberty and on ideal
 clocks, so the timing figures are estimates, and hold before the tree is
 given for information only.
 
@@ -660,6 +700,5 @@ given for information only.
      - 947, 947, 947 and 945 flops
 
 The hold endpoints are the write data inputs of the bank SRAMs, which are
-left for the repair after the tree. The views of this database, written in 30
-to 35 s, are what the top was placed against. Nothing after placement has
-been run on the slice.
+left for the repair after the tree. The routed levels' figures are in the run
+records.

@@ -321,6 +321,26 @@ an estimate.
      - 0
      - 49,300
      - Top routing
+   * - ``top-eco-9d``
+     - top, eco with buffering and cloning in the setup repair
+     - eco repair, stopped in its route
+     - -0.7 (eco estimate)
+     -
+     - +15.0 (eco estimate)
+     -
+     -
+     -
+     - Top routing
+   * - ``top-eco-9e``
+     - top, eco with the clock balance ahead of the repairs
+     - GDS, sign-off
+     - -2.7 (sign-off)
+     - -3
+     - +2.8
+     - 0
+     - 0
+     - 49,281
+     - Top routing
    * - ``top-place-0``
      - top, 70-um spine
      - placement, failed
