@@ -9,7 +9,7 @@ SHELL := /bin/bash
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan pdn scan place cts route eco touchup final handoff signoff flat-timing flat-timing-test check-routed scan-sim scan-sim-test abstract slice top times check-floorplan test-floorplan early flow-ci picture \
+.PHONY: synth floorplan pdn scan place cts route eco final handoff signoff flat-timing flat-timing-test check-routed scan-sim scan-sim-test abstract slice top times check-floorplan test-floorplan early flow-ci picture \
   ci ci-function ci-flow function-vru_slice function-vru xreset model FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -18,7 +18,6 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
-touchup: $(BUILD)/7_touchup.odb
 final: $(BUILD)/8_final.odb
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -62,7 +61,6 @@ place_inputs = flow/place.tcl flow/report.tcl $(ROUTE_COMMON) $(wildcard flow/$(
 cts_inputs = flow/cts.tcl $(ROUTE_COMMON)
 route_inputs = flow/route.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl)
 eco_inputs = flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
-touchup_inputs = flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/touchup.tcl)
 final_inputs = flow/final.tcl $(ROUTE_COMMON)
 abstract_inputs = flow/abstract.tcl flow/views.tcl $(ROUTE_COMMON)
 
@@ -128,21 +126,8 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/route.sum
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/stamps/eco.sum
 	$(call openroad_stage,eco)
 
-# a level with touch-up settings repairs the eco's routed database once more, by the same steps, with
-# smaller margins and its untouched wires kept
-TOUCHUP := $(wildcard flow/$(LEVEL)/touchup.tcl)
-FINAL_FROM := $(if $(TOUCHUP),7_touchup,7_eco)
-$(BUILD)/7_touchup.odb: export ECO_FROM = 7_eco
-$(BUILD)/7_touchup.odb: export ECO_TO = 7_touchup
-$(BUILD)/7_touchup.odb: export ECO_SETTINGS = $(TOUCHUP)
-$(BUILD)/7_touchup.odb: $(BUILD)/7_eco.odb $(BUILD)/stamps/touchup.sum
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	/usr/bin/time -f "touchup %e s %M kB" -o $(BUILD)/logs/touchup.time \
-	  $(OPENROAD) -log $(BUILD)/logs/7_touchup.log flow/eco.tcl
-
 # final database, netlist, parasitics of each corner and GDS
-$(BUILD)/8_final.odb: export FINAL_FROM := $(FINAL_FROM)
-$(BUILD)/8_final.odb: $(BUILD)/$(FINAL_FROM).odb $(BUILD)/stamps/final.sum
+$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb $(BUILD)/stamps/final.sum
 	$(call openroad_stage,final)
 
 # views of the latest database, each corner in a session of its own; the routed database's views

@@ -53,13 +53,9 @@ Stages
      - ``flow/eco.tcl``
      - ``7_route.odb``
      - ``7_eco.odb``
-   * - touch-up (top only)
-     - ``flow/eco.tcl`` with ``flow/vru/touchup.tcl``
-     - ``7_eco.odb``
-     - ``7_touchup.odb``
    * - final
      - ``flow/final.tcl``
-     - ``7_touchup.odb`` where the level has a touch-up, else ``7_eco.odb``
+     - ``7_eco.odb``
      - ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final_CORNER.spef``, ``8_final.gds``
    * - views
      - ``flow/abstract.tcl`` on a placed database, ``flow/views.tcl`` on ``8_final.odb``
@@ -149,14 +145,6 @@ enable would lose as much setup time. Arrivals on the nets that the step
 changes are read without their wires, so the window lies 15 ps inside the
 limits of the specification's clock tree.
 
-The top's touch-up stage runs the eco's steps once more on the eco's routed
-database, with its own settings (``flow/vru/touchup.tcl``): setup by sizing
-alone with a 5 ps margin, hold and slew with 5 ps and 10%, and only the
-changed nets routed again, so that the rest of the route and its timing
-stand. The full route after the eco moved single paths by more than its
-20 ps margin (``top-eco-9e``: setup -2.7 ps and 12 slew misses at sign-off
-where the eco's estimate had left +20 ps and none).
-
 Each timing view is written in a session with one corner loaded and
 without a driving cell on the clock, and a view whose clock pin has no tree
 path is refused.
@@ -211,7 +199,7 @@ Make targets
      - the protocol models, outside CI
    * - ``make times``
      - the run time of each stage
-   * - ``cts``, ``route``, ``eco``, ``touchup``, ``final``
+   * - ``cts``, ``route``, ``eco``, ``final``
      - the level up to that stage, ``final`` with its GDS
    * - ``make check-routed``
      - utilization, SLVT share, insertion delay and skew of the routed level
@@ -313,10 +301,6 @@ The generic scripts take everything that belongs to a level from
      - route and eco
      - global-route rounds, and whether violations left by the detailed
        router stop the stage
-   * - ``touchup.tcl`` (top only)
-     - touch-up
-     - the settings of the touch-up stage, which runs only where this file
-       exists
    * - ``eco.tcl`` (top only)
      - eco
      - the kind of repair that the eco makes at this level, its margins, and

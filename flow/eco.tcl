@@ -1,26 +1,19 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-
-# the eco repairs the routed database, and the touch-up stage repairs the eco's by the same steps, with its
-# own settings (Makefile)
-set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_route"}]
-set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
-set eco_settings [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTINGS) : "flow/$level/eco.tcl"}]
-
-load_design $build/$eco_from.odb
+load_design $build/7_route.odb
 source flow/report.tcl
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
-if {[file exists $eco_settings]} {
-  source $eco_settings
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
 }
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 if {[info exists eco_repair] && !$eco_repair} {
   puts "no repair at this level, the routed database goes on unchanged"
-  write_db $build/$eco_to.odb
+  write_db $build/7_eco.odb
   exit
 }
 
@@ -40,8 +33,8 @@ global_route -allow_congestion
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner $corners {
-  write_spef $build/${eco_to}_$corner.spef
-  read_spef -corner $corner $build/${eco_to}_$corner.spef
+  write_spef $build/7_eco_$corner.spef
+  read_spef -corner $corner $build/7_eco_$corner.spef
 }
 # the constraints again: port delays count from the register nearest the mean clock arrival, which the timer
 # picked on the netlist without wires when the database was loaded. In top-eco-9a that left the eco reading
@@ -52,7 +45,7 @@ if {[info exists eco_constraints_again] && $eco_constraints_again} {
     read_sdc $file
   }
 }
-report_timing_summary $build/reports/${eco_to}_pre_repair
+report_timing_summary $build/reports/7_eco_pre_repair
 
 # the repair also sees the shift paths, so the scan controls are free
 foreach port $test_ports {
@@ -125,7 +118,7 @@ if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists ec
     return $count
   }
   set routed [odb::dbDatabase_create]
-  odb::read_db $routed $build/$eco_from.odb
+  odb::read_db $routed $build/7_route.odb
   set routed_block [[$routed getChip] getBlock]
   set unwired [unwired_nets $routed_block]
   foreach {name master_name} $swaps {
@@ -194,18 +187,18 @@ if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists ec
     }
   }
   puts "nets routed again: [dict size $touched]"
-  global_route -end_incremental -congestion_report_file $build/reports/${eco_to}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
   source flow/eco_tail.tcl
 }
 
 if {[info exists eco_routed_file]} {
   # the repaired copy, routed and reported in its own session
-  file rename -force $eco_routed_file $build/$eco_to.odb
+  file rename -force $eco_routed_file $build/7_eco.odb
 } elseif {[info exists routed]} {
-  report_cells $build/reports/${eco_to}_cells.txt
-  odb::write_db $routed $build/$eco_to.odb
+  report_cells $build/reports/7_eco_cells.txt
+  odb::write_db $routed $build/7_eco.odb
 } else {
-  report_cells $build/reports/${eco_to}_cells.txt
-  write_db $build/$eco_to.odb
+  report_cells $build/reports/7_eco_cells.txt
+  write_db $build/7_eco.odb
 }

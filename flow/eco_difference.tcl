@@ -29,12 +29,7 @@ if {$slew_misses > 0} {
 foreach port $test_ports {
   set_case_analysis 0 [get_ports $port]
 }
-if {[info exists eco_setup_sizing_only] && $eco_setup_sizing_only} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning
-} else {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 foreach port $test_ports {
   unset_case_analysis [get_ports $port]
 }
@@ -75,7 +70,7 @@ puts [format "after the repairs on this copy: setup %.1f ps, hold %.1f ps, slew 
 
 # the fresh copy
 set fresh [odb::dbDatabase_create]
-odb::read_db $fresh $build/$eco_from.odb
+odb::read_db $fresh $build/7_route.odb
 set fresh_block [[$fresh getChip] getBlock]
 set touched [dict create]
 proc touch {net} {
@@ -238,14 +233,14 @@ foreach name [dict keys $touched] {
 }
 puts "repair by difference: $added cells added, $changed changed, $removed removed ($fillers_removed filler cells\
   out), $compared nets compared, [dict size $touched] nets to route again ($unwired had wires)"
-odb::write_db $fresh $build/${eco_to}_placed.odb
+odb::write_db $fresh $build/7_eco_placed.odb
 
 # the fresh copy's route, in a session of its own since the router works on the session's database
-if {[catch {exec openroad -threads $::env(THREADS) -no_init -exit -log $build/logs/${eco_to}_route.log \
+if {[catch {exec openroad -threads $::env(THREADS) -no_init -exit -log $build/logs/7_eco_route.log \
       flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
   error "route of the repaired copy failed: $message"
 }
-if {![file exists $build/${eco_to}_routed.odb]} {
+if {![file exists $build/7_eco_routed.odb]} {
   error "the route of the repaired copy wrote no database"
 }
-set eco_routed_file $build/${eco_to}_routed.odb
+set eco_routed_file $build/7_eco_routed.odb

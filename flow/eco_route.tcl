@@ -2,15 +2,13 @@
 # route, in which the nets that kept their wires start from them
 set ::clock_tree_built 1
 source flow/setup.tcl
-set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
-set eco_settings [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTINGS) : "flow/$level/eco.tcl"}]
-load_design $build/${eco_to}_placed.odb
+load_design $build/7_eco_placed.odb
 source flow/report.tcl
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
-if {[file exists $eco_settings]} {
-  source $eco_settings
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
 }
 set block [ord::get_db_block]
 if {![info exists clock_layers]} {
@@ -38,7 +36,7 @@ if {[info exists eco_reroute_all] && $eco_reroute_all} {
   puts "every signal net routed again: $cleared nets lost their wires"
 }
 pin_access
-global_route -allow_congestion -congestion_report_file $build/reports/${eco_to}_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/reports/7_eco_congestion.rpt
 
 set unwired 0
 foreach net [$block getNets] {
@@ -51,5 +49,5 @@ foreach net [$block getNets] {
 puts "nets without wires ahead of the detailed route: $unwired"
 
 source flow/eco_tail.tcl
-report_cells $build/reports/${eco_to}_cells.txt
-write_db $build/${eco_to}_routed.odb
+report_cells $build/reports/7_eco_cells.txt
+write_db $build/7_eco_routed.odb

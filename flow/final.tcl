@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 set corners {SS TT FF}
 source flow/setup.tcl
-load_design $build/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "7_eco"}].odb
+load_design $build/7_eco.odb
 source flow/report.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

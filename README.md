@@ -73,7 +73,7 @@ self-test, and `signoff run --early` on both levels). It takes
 about 15 minutes at `THREADS=4`.
 
 Other targets: `make slice`, `make top` (through placement), the stages
-`synth floorplan pdn scan place cts route eco touchup final` with `LEVEL=vru_slice` or `LEVEL=vru`,
+`synth floorplan pdn scan place cts route eco final` with `LEVEL=vru_slice` or `LEVEL=vru`,
 `make abstract` (LEF and Liberty views of a level), `make check-floorplan`,
 `make early`, `make check-routed`, `make scan-sim`, `make xreset` and
 `make model` (the Murphi protocol models,
