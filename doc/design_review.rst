@@ -129,14 +129,13 @@ Findings
        routed slice's views.
      - flat timing across both levels (latest clock arrival at most 595 ps,
        spread at most 100 ps)
-     - run (``top-eco-9c`` with ``slice-route-5``). The latest arrival is
-       628.4 ps at SS, 33.4 ps over, in the gated branch of the vertex queue
-       ``g_queue[2].g_entry[0]``, whose 156 registers lie 67 um wide, so that
-       one stage of its tree took 79 ps on routed wires against about 35 ps
-       estimated at the tree stage (read on ``top-route-9``). The spread is
-       159.8 ps at SS and 119.8 ps at TT (open); 98.0 ps at FF passes. The
-       slices' clock pins arrive 46.8 ps apart at SS. ``top-route-6`` had
-       606.1 ps and a spread of 101.3 ps.
+     - run (``top-eco-9e`` with ``slice-route-5``). The latest arrival is
+       579.6 ps at SS, and the spread is 89.2, 77.4 and 71.5 ps at SS, TT
+       and FF, each within its limit. The top's eco balances the routed tree
+       across both levels: two late gated branches of the vertex queues got
+       stronger clock gates, and the early slices' and register files'
+       clocks got buffers ahead of them. ``top-eco-9c`` had 628.4 ps and a
+       spread of 159.8 ps at SS.
    * - DR10
      - minor
      - Chains 4k to 4k+3 for slice k gave NW (k = 0) the spine's chains 0 to
@@ -194,11 +193,11 @@ Findings
        (``at_mean_arrival`` in the SDC), and the integration notes state that
        latency as a requirement on the neighbouring registers.
      - sign-off timing checks and flat timing across both levels
-     - run. On the routed unit (``top-eco-9c``) the port registers' mean
-       arrival is 499.8, 371.9 and 302.0 ps at SS, TT and FF: 45.2, 36.1 and
-       33.0 ps early (open). ``top-route-6`` had 516.7, 386.2 and 314.3 ps,
+     - run. On the routed unit (``top-eco-9e``) the port registers' mean
+       arrival is 501.3, 373.6 and 303.5 ps at SS, TT and FF: 43.7, 34.4 and
+       31.5 ps early (open). ``top-route-6`` had 516.7, 386.2 and 314.3 ps,
        each within 30 ps. Sign-off's setup misses the unit's ports no more
-       (``top-eco-9c``); flat port budgets are open.
+       (``top-eco-9e``); flat port budgets are open.
 
 Protocol models
 ---------------

@@ -74,9 +74,9 @@ arrival is expected as follows.
      - estimate, scaled from SS by the kit's buffer delays
 
 The SS figure is the tree's budget and the TT and FF figures are estimates.
-The routed unit (``top-route-9`` with ``slice-route-5``, flat timing) gives
-508.0, 377.9 and 306.6 ps at the port registers, 37.0 and 30.1 ps earlier
-than the table at SS and TT. That miss is open (Run records, Top routing),
+The routed unit (``top-eco-9e`` with ``slice-route-5``, flat timing) gives
+501.3, 373.6 and 303.5 ps at the port registers, 43.7, 34.4 and 31.5 ps
+earlier than the table. That miss is open (Run records, Top routing),
 and the table stands as the requirement until the tree is balanced to it.
 
 The budgets hold as written where the neighbours are clocked at that mean

@@ -12,19 +12,22 @@ built in the ASAP7 PDK at 1.0 GHz at the slow corner.
 
 The design is **not signed off**. The slice, with a tie cell for each
 constant output, is routed to GDS and passes every check of the sign-off
-command (`slice-route-5`, SIGNOFF PASS). The top (100 um spine, unit 322.3 x
+command (`slice-route-5`, SIGNOFF PASS), and a clean checkout rebuilds it
+byte for byte and signs it off again. The top (100 um spine, unit 322.3 x
 184.8 um) is routed against that slice (`top-route-9`) and repaired by an eco
-that sizes cells and adds hold and slew buffers on a fresh copy of the routed
-database, after which every net is routed again (`top-eco-9c`). It passes
-sign-off's DRC, LVS, IR drop, clock, electrical, routing, equivalence and
-crossing checks and hold at every corner, and misses setup by 6.1 ps at SS
-on five clock-gate enables. Flat timing across both levels misses on slack
-(setup -37.1 ps, hold -3.4 ps), on the latest clock arrival (628.4 ps
-against 595), on the spread of the clock arrivals, on the port registers'
-mean arrival and on nine slice port budgets, and the spine's scan chains are
-longer than the specification allows. Each miss stands in `signoff/pending` with its figure. The
-specification and the other documents are in `doc/` (reStructuredText,
-starting at `doc/index.rst`), and the run records in `runs/`.
+that first balances the clock tree across both levels and then sizes cells
+and adds hold and slew buffers on a fresh copy of the routed database, after
+which every net is routed again (`top-eco-9e`). It passes sign-off's DRC,
+LVS, IR drop, clock, routing, equivalence and crossing checks and hold at
+every corner, misses setup by 2.7 ps at SS on one endpoint, and has 12 pins
+up to 3.8% over the slew limit. Flat timing across both levels meets the
+clock tree's limits (latest arrival 579.6 ps, spread 89.2 ps at SS) and
+hold at every corner, and misses setup into the slices' inputs (-24.9 ps),
+the port registers' mean arrival and eight slice port budgets. The spine's
+scan chains are longer than the specification allows. Each miss stands in
+`signoff/pending` with its figure. The specification and the other
+documents are in `doc/` (reStructuredText, starting at `doc/index.rst`), and
+the run records in `runs/`.
 
 RTL freeze is declared at commit 759f9f7. Coverage at that commit is 100% of
 lines and branches at both levels by the sign-off command's coverage check.
@@ -37,7 +40,7 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +0.4 ps setup at SS, +15.9 ps hold at FF; top -6.1 ps setup at SS (5 endpoints), hold passes; flat -37.1 ps setup, -3.4 ps hold at SS, -1.1 ps at FF | `slice-route-5`; `top-eco-9c`; flat `top-eco-9c` with `slice-route-5` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice +0.4 ps setup at SS, +15.9 ps hold at FF; top -2.7 ps setup at SS (one endpoint), hold +2.8 ps; flat -24.9 ps setup at SS, hold passes at every corner | `slice-route-5`; `top-eco-9e`; flat `top-eco-9e` with `slice-route-5` |
 | slice batch time, strip-ordered list | at most 32 cycles (40 at 4 banks) | 24.17 cycles (slice bench), 28.00 on every slice in the unit | slice bench `workload`, `top-workload-2` |
 | unit rate | about 12 indices a cycle | 13.71 | `top-workload-2` |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8) | `slice-synth-hb4`, `slice-synth-hb8` |
@@ -48,12 +51,12 @@ estimates. Placement figures have ideal clocks.
 | outline | slice about 1.3:1, unit about 1.6:1 | slice 110.052 x 85.32 um (9,390 um2), unit 322.264 x 184.8 um (59,554 um2, 1.74:1; spine 100 um, planned 70) | `slice-route-5`, `top-route-9` |
 | channels between slices | at most 12 um | 11.69 um | `top-route-9` |
 | keep-out | 25 x 30 um, no cells, no M1 to M6 | held, obstructions on each layer's tracks, 1.08 um placement halo (floorplan check) | `top-route-9` |
-| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; port-register arrival 499.8 ps at SS (545 +/- 30), 371.9 ps at TT (408), 302.0 ps at FF (335), each open; nine slice port groups over budget in flat timing (open) | `top-eco-9c` with `slice-route-5` |
-| SLVT share | at most 35% a level | slice 0%, top 0% routed | `slice-route-5`, `top-eco-9c` |
-| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 250 ps | slice alone 229.6 ps insertion, 45.7 ps skew at SS (`slice-route-5`); flat latest arrival 628.4 ps, spread 159.8 ps at SS, 119.8 ps at TT (open), 98.0 ps at FF | `slice-route-5` alone; `top-eco-9c` with `slice-route-5` flat |
-| static IR drop | 1% slice, 2% top | slice 0.86% VDD, 0.85% VSS; top 1.02% at worst | `slice-route-5`, `top-eco-9c` |
+| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; port-register arrival 501.3 ps at SS (545 +/- 30), 373.6 ps at TT (408), 303.5 ps at FF (335), each open; eight slice port groups over budget in flat timing (open) | `top-eco-9e` with `slice-route-5` |
+| SLVT share | at most 35% a level | slice 0%, top 0% routed | `slice-route-5`, `top-eco-9e` |
+| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 250 ps | slice alone 229.6 ps insertion, 45.7 ps skew at SS (`slice-route-5`); flat latest arrival 579.6 ps at SS, spread 89.2, 77.4 and 71.5 ps at SS, TT and FF | `slice-route-5` alone; `top-eco-9e` with `slice-route-5` flat |
+| static IR drop | 1% slice, 2% top | slice 0.86% VDD, 0.85% VSS; top 1.02% at worst | `slice-route-5`, `top-eco-9e` |
 | coverage | 90% of lines and branches a level | slice 100% lines, 99.4% branches; top 100% lines and branches | `slice-route-5`, top bench with `scan_reset` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF OPEN, 27 checks pass, slack open (setup -6.1 ps) | `slice-route-5`, `top-eco-9c` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF FAIL, 26 checks pass, electrical fails (12 slew misses), slack open (setup -2.7 ps) | `slice-route-5`, `top-eco-9e` |
 
 Open misses stand in `signoff/pending` with their figures.
 
