@@ -129,9 +129,10 @@ Findings
        routed slice's views.
      - flat timing across both levels (latest clock arrival at most 595 ps,
        spread at most 100 ps)
-     - run (``top-eco-9e`` with ``slice-route-5``). The latest arrival is
-       579.6 ps at SS, and the spread is 89.2, 77.4 and 71.5 ps at SS, TT
-       and FF, each within its limit. The top's eco balances the routed tree
+     - run (``top-eco-9f`` with ``slice-route-5``). The latest arrival is
+       588.7 ps at SS, and the spread is 98.4, 90.2 and 83.2 ps at SS, TT
+       and FF, each within its limit (579.6 ps and 89.2, 77.4 and 71.5 ps
+       in ``top-eco-9e``). The top's eco balances the routed tree
        across both levels: two late gated branches of the vertex queues got
        stronger clock gates, and the early slices' and register files'
        clocks got buffers ahead of them. ``top-eco-9c`` had 628.4 ps and a
@@ -193,11 +194,11 @@ Findings
        (``at_mean_arrival`` in the SDC), and the integration notes state that
        latency as a requirement on the neighbouring registers.
      - sign-off timing checks and flat timing across both levels
-     - run. On the routed unit (``top-eco-9e``) the port registers' mean
-       arrival is 501.3, 373.6 and 303.5 ps at SS, TT and FF: 43.7, 34.4 and
-       31.5 ps early (open). ``top-route-6`` had 516.7, 386.2 and 314.3 ps,
+     - run. On the routed unit (``top-eco-9f``) the port registers' mean
+       arrival is 503.7, 376.6 and 306.8 ps at SS, TT and FF: 41.3 and 31.4
+       ps early at SS and TT (open), 28.2 ps at FF. ``top-route-6`` had 516.7, 386.2 and 314.3 ps,
        each within 30 ps. Sign-off's setup misses the unit's ports no more
-       (``top-eco-9e``); flat port budgets are open.
+       (``top-eco-9f``); flat port budgets are open.
 
 Protocol models
 ---------------

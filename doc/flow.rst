@@ -87,8 +87,7 @@ global-route wires, routes, checks antennas and fills. Where a level names
 ``hold_cells`` (the top names the kit's ``HB*xp67`` hold buffers, which the
 fractional-drive pattern bars elsewhere), the tree and route stages free those
 cells for their hold repair alone. The eco stage extracts the routed level,
-repairs slew by buffering, setup by sizing and threshold swaps (at the top
-also by buffering and cloning) and, unless the
+repairs slew by buffering, setup by sizing and threshold swaps and, unless the
 level sets ``eco_hold_repair`` to 0, hold by buffers, and reroutes only the
 nets on cells that were added, resized or moved. A cell that legalisation
 moved can take the access points of an untouched neighbour's pin, and the

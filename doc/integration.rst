@@ -74,8 +74,8 @@ arrival is expected as follows.
      - estimate, scaled from SS by the kit's buffer delays
 
 The SS figure is the tree's budget and the TT and FF figures are estimates.
-The routed unit (``top-eco-9e`` with ``slice-route-5``, flat timing) gives
-501.3, 373.6 and 303.5 ps at the port registers, 43.7, 34.4 and 31.5 ps
+The routed unit (``top-eco-9f`` with ``slice-route-5``, flat timing) gives
+503.7, 376.6 and 306.8 ps at the port registers, 41.3, 31.4 and 28.2 ps
 earlier than the table. That miss is open (Run records, Top routing),
 and the table stands as the requirement until the tree is balanced to it.
 

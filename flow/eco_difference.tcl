@@ -22,14 +22,14 @@ if {[info exists clock_balance_high]} {
 if {$slew_misses > 0} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 }
-# setup with the scan controls low, as functional mode times it (flow/route.tcl)
-# sizing and threshold swaps alone stopped at -0.7 ps (top-eco-9c) on the core reset's fanout to the clock-gate
-# enables, where one buffer of the reset's fanout stands 64 um from its driver (166 ps at SS), so the repair
-# may also buffer and clone. Buffers already in the database stay
+# setup by sizing and threshold swaps, with the scan controls low, as functional mode times it (flow/route.tcl)
+# buffering and cloning gained nothing here (top-eco-9d stopped at -0.7 ps as sizing alone had), and in
+# top-eco-9e three clones on the core reset's fanout net put five of its pins over the slew limit
 foreach port $test_ports {
   set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
 foreach port $test_ports {
   unset_case_analysis [get_ports $port]
 }

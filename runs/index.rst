@@ -341,6 +341,26 @@ an estimate.
      - 0
      - 49,281
      - Top routing
+   * - ``top-touchup-9e``
+     - top, touch-up of ``top-eco-9e`` with an incremental route
+     - detailed route, failed
+     - +7.9 (repair estimate)
+     -
+     - +5.8 (repair estimate)
+     - 0
+     - 136
+     -
+     - Top routing
+   * - ``top-eco-9f``
+     - top, clock balance, setup by sizing alone
+     - GDS, sign-off
+     - +12.2 (sign-off)
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 49,281
+     - Top routing
    * - ``top-place-0``
      - top, 70-um spine
      - placement, failed

@@ -8,19 +8,19 @@ vru,bench_slice_sw_batch_cycles,28
 vru,bench_unit_indices_per_cycle,13.71
 vru,bench_workload_end_ns,1740
 vru,bench_workload_start_ns,221
-vru,cell_area_um2,9762.35
+vru,cell_area_um2,9761.91
 vru,core_area_um2,58417
 vru,die_area_um2,59554.4
 vru,excepted_endpoints,4948
 vru,exceptions,15
-vru,hold_slack_ns,0.002757
+vru,hold_slack_ns,0.002492
 vru,max_delays_ns,14
 vru,period_ns,1
-vru,power_mw,289.396
-vru,setup_slack_ns,-0.002738
+vru,power_mw,289.392
+vru,setup_slack_ns,0.012151
 vru,synth_cells,45660
 vru,timed_endpoints,58786
-vru,wire_length_um,602465
+vru,wire_length_um,601927
 vru_slice,bench_allnew_batch_cycles,27.67
 vru_slice,bench_batch_cycles,24.17
 vru_slice,bench_code_latency_cycles,6

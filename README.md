@@ -10,21 +10,20 @@ built in the ASAP7 PDK at 1.0 GHz at the slow corner.
 
 ![routed unit, 322.3 x 184.8 um: four slices, the spine with the return buffer at its north end and the keep-out south of centre](runs/vru_route.png)
 
-The design is **not signed off**. The slice, with a tie cell for each
-constant output, is routed to GDS and passes every check of the sign-off
-command (`slice-route-5`, SIGNOFF PASS), and a clean checkout rebuilds it
-byte for byte and signs it off again. The top (100 um spine, unit 322.3 x
-184.8 um) is routed against that slice (`top-route-9`) and repaired by an eco
+The design is **not signed off**, although each level passes the sign-off
+command. The slice, with a tie cell for each constant output, is routed to
+GDS (`slice-route-5`, SIGNOFF PASS), and a clean checkout rebuilds it byte
+for byte and signs it off again. The top (100 um spine, unit 322.3 x 184.8
+um) is routed against that slice (`top-route-9`) and repaired by an eco
 that first balances the clock tree across both levels and then sizes cells
 and adds hold and slew buffers on a fresh copy of the routed database, after
-which every net is routed again (`top-eco-9e`). It passes sign-off's DRC,
-LVS, IR drop, clock, routing, equivalence and crossing checks and hold at
-every corner, misses setup by 2.7 ps at SS on one endpoint, and has 12 pins
-up to 3.8% over the slew limit. Flat timing across both levels meets the
-clock tree's limits (latest arrival 579.6 ps, spread 89.2 ps at SS) and
-hold at every corner, and misses setup into the slices' inputs (-24.9 ps),
-the port registers' mean arrival and eight slice port budgets. The spine's
-scan chains are longer than the specification allows. Each miss stands in
+which every net is routed again (`top-eco-9f`, SIGNOFF PASS, setup +12.2 ps
+and hold +2.5 ps). Flat timing across both levels meets the clock tree's
+limits (latest arrival 588.7 ps, spread 98.4 ps at SS) and hold at every
+corner, and misses setup into the slices' inputs (-16.2 ps at SS), the port
+registers' mean arrival at SS and TT and eight slice port budgets. The
+spine's scan chains are longer than the specification allows, and `make
+signoff` has not yet run through from a clean checkout. Each miss stands in
 `signoff/pending` with its figure. The specification and the other
 documents are in `doc/` (reStructuredText, starting at `doc/index.rst`), and
 the run records in `runs/`.
@@ -40,7 +39,7 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +0.4 ps setup at SS, +15.9 ps hold at FF; top -2.7 ps setup at SS (one endpoint), hold +2.8 ps; flat -24.9 ps setup at SS, hold passes at every corner | `slice-route-5`; `top-eco-9e`; flat `top-eco-9e` with `slice-route-5` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice +0.4 ps setup at SS, +15.9 ps hold at FF; top +12.2 ps setup, +2.5 ps hold; flat -16.2 ps setup at SS, hold passes at every corner | `slice-route-5`; `top-eco-9f`; flat `top-eco-9f` with `slice-route-5` |
 | slice batch time, strip-ordered list | at most 32 cycles (40 at 4 banks) | 24.17 cycles (slice bench), 28.00 on every slice in the unit | slice bench `workload`, `top-workload-2` |
 | unit rate | about 12 indices a cycle | 13.71 | `top-workload-2` |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8) | `slice-synth-hb4`, `slice-synth-hb8` |
@@ -51,12 +50,12 @@ estimates. Placement figures have ideal clocks.
 | outline | slice about 1.3:1, unit about 1.6:1 | slice 110.052 x 85.32 um (9,390 um2), unit 322.264 x 184.8 um (59,554 um2, 1.74:1; spine 100 um, planned 70) | `slice-route-5`, `top-route-9` |
 | channels between slices | at most 12 um | 11.69 um | `top-route-9` |
 | keep-out | 25 x 30 um, no cells, no M1 to M6 | held, obstructions on each layer's tracks, 1.08 um placement halo (floorplan check) | `top-route-9` |
-| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; port-register arrival 501.3 ps at SS (545 +/- 30), 373.6 ps at TT (408), 303.5 ps at FF (335), each open; eight slice port groups over budget in flat timing (open) | `top-eco-9e` with `slice-route-5` |
-| SLVT share | at most 35% a level | slice 0%, top 0% routed | `slice-route-5`, `top-eco-9e` |
-| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 250 ps | slice alone 229.6 ps insertion, 45.7 ps skew at SS (`slice-route-5`); flat latest arrival 579.6 ps at SS, spread 89.2, 77.4 and 71.5 ps at SS, TT and FF | `slice-route-5` alone; `top-eco-9e` with `slice-route-5` flat |
-| static IR drop | 1% slice, 2% top | slice 0.86% VDD, 0.85% VSS; top 1.02% at worst | `slice-route-5`, `top-eco-9e` |
+| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; port-register arrival 503.7 ps at SS (545 +/- 30) and 376.6 ps at TT (408), open; 306.8 ps at FF (335); eight slice port groups over budget in flat timing (open) | `top-eco-9f` with `slice-route-5` |
+| SLVT share | at most 35% a level | slice 0%, top 0% routed | `slice-route-5`, `top-eco-9f` |
+| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 250 ps | slice alone 229.6 ps insertion, 45.7 ps skew at SS (`slice-route-5`); flat latest arrival 588.7 ps at SS, spread 98.4, 90.2 and 83.2 ps at SS, TT and FF | `slice-route-5` alone; `top-eco-9f` with `slice-route-5` flat |
+| static IR drop | 1% slice, 2% top | slice 0.86% VDD, 0.85% VSS; top 1.02% at worst | `slice-route-5`, `top-eco-9f` |
 | coverage | 90% of lines and branches a level | slice 100% lines, 99.4% branches; top 100% lines and branches | `slice-route-5`, top bench with `scan_reset` |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF FAIL, 26 checks pass, electrical fails (12 slew misses), slack open (setup -2.7 ps) | `slice-route-5`, `top-eco-9e` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 checks); top SIGNOFF PASS (28 checks) | `slice-route-5`, `top-eco-9f` |
 
 Open misses stand in `signoff/pending` with their figures.
 
