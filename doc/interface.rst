@@ -459,7 +459,7 @@ The slice ``vru_slice`` has the parameter ``HASH_BANKS``, a power of two
    * - ``link_valid``, ``link_ready``
      - in, out
      - 1, 1
-     - index link handshake
+     - link beat valid, credit return (see Credits)
    * - ``link_data``
      - in
      - 140
@@ -467,7 +467,7 @@ The slice ``vru_slice`` has the parameter ``HASH_BANKS``, a power of two
    * - ``sret_valid``, ``sret_ready``
      - out, in
      - 1, 1
-     - slot return handshake
+     - slot beat valid, credit return
    * - ``sret_data``
      - out
      - 32
@@ -475,7 +475,7 @@ The slice ``vru_slice`` has the parameter ``HASH_BANKS``, a power of two
    * - ``vret_valid``, ``vret_ready``
      - out, in
      - 1, 1
-     - vertex return handshake
+     - vertex beat valid, credit return
    * - ``vret_data``
      - out
      - 160
@@ -489,11 +489,18 @@ The slice ``vru_slice`` has the parameter ``HASH_BANKS``, a power of two
      - 4, 4
      - the slice's four chains
 
-The slice's reset comes from the spine's synchroniser and is synchronous.
-``link_ready``, ``sret_valid`` and ``vret_valid`` are 0 in every cycle in
-which ``rst_n`` is low and in the first cycle after it rises, and the slice
-takes ``link_valid`` in the second cycle after the rise at the earliest. A
-reset ends every batch that the slice holds, so the spine resets with it.
+Every slice port is registered at both ends. In the slice, ``link_valid``,
+``link_data``, ``sret_ready``, ``vret_ready`` and ``rst_n`` go straight into
+flops, and ``link_ready``, ``sret_valid``, ``sret_data``, ``vret_valid`` and
+``vret_data`` come straight from flops. The spine launches and captures each
+slice's ports in a register stage beside that slice's pins. No path through
+logic joins a slice input to a slice output or to a clock gate's enable.
+
+The slice's reset comes from the spine's synchroniser through one register,
+and the slice registers it once more at its pin. The slice's logic is
+therefore in reset from the second cycle after the spine's and leaves it two
+cycles after the spine does. The spine and the slices are always reset
+together, and a reset ends every batch on both sides.
 
 Index link
 ~~~~~~~~~~
@@ -520,9 +527,13 @@ lanes 0 upwards. Lane k occupies bits 35k+34 to 35k.
      - last
      - 1 on the last index of the batch
 
-The valid lanes of a beat are lanes 0 to n-1. Every beat of a batch but its
-last carries four indices, and ``last`` is set only on the highest valid lane
-of the last beat. The slice counts batches itself.
+The valid lanes of a beat are lanes 0 to n-1, with n from 1 to 4. A beat
+never carries two batches, and ``last`` is set only on the batch's last index,
+in the highest valid lane of its beat. Any beat may carry fewer than four
+indices. The spine sends the indices of one aligned 16-byte group of the
+index buffer in a beat (four indices of 32 bits, or of 16 or 8 bits from an
+8- or 4-byte group), so the first and last beats of a batch are often
+partial. The slice counts batches itself.
 
 Slot return
 ~~~~~~~~~~~
@@ -531,8 +542,9 @@ Slot return
 8k+7 to 8k, and the last beat of a batch carries the remainder with the empty
 lanes 0. Batches follow in link order. The spine knows each batch's length, so
 the beat has no lane or end field. An index that meets no bank or key conflict
-has its code on ``sret_data`` within 8 cycles of its link transfer, once every
-earlier position has its code and ``sret_ready`` is high.
+has its code on ``sret_data`` within 8 cycles of the link transfer, at the
+pin, of the last position of its code beat, once every earlier position has
+its code, provided the slice holds an ``sret`` credit.
 
 Vertex return
 ~~~~~~~~~~~~~
@@ -560,14 +572,77 @@ vertex sends no beat, and a beat never carries two batches.
 Every beat of a batch but its last carries four vertices. In the last beat,
 the lanes above the one with ``last`` set are 0.
 
+Credits
+~~~~~~~
+
+Each of the three slice interfaces carries its flow control by credits. The
+receiver (the slice on the link, the spine on ``sret`` and ``vret``) drives
+``ready`` high for one cycle for every credit that it returns, and a credit is
+room for one beat. The sender counts the credits it has received less the
+beats it has sent. It may drive ``valid`` high in a cycle only while that
+count, as it stood at the end of the previous cycle, is above zero. Every
+cycle with ``valid`` high is a transfer and takes one credit. ``ready`` never
+stalls a beat, and ``valid`` is never held waiting for ``ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - receiver
+     - a credit is
+     - initial credits
+   * - link
+     - slice
+     - room for four lanes in the lane buffer
+     - eight (32 lanes), returned one a cycle after reset
+   * - ``sret``
+     - spine
+     - one row of four codes in the slice's connectivity ring
+     - 24 (the ring's rows), returned once the spine has opened its first
+       batch after reset
+   * - ``vret``
+     - spine
+     - one entry of the spine's vertex pool, for a beat of the batch that the
+       credit was granted for
+     - none, credits are granted for each batch once its codes are complete
+
+Both counts are 0 in reset, and a receiver returns no credit while its own
+logic is in reset. At the slice's pins, with g the first cycle in which
+``rst_n`` is high again, the slice is silent from the third cycle of ``rst_n``
+low through g+1 and returns its first link credit in g+2. In the first two
+cycles of ``rst_n`` low, ``link_ready``, ``sret_valid`` and ``vret_valid`` can
+still be high, and the spine, which is in reset by then, drops them. The spine returns
+no ``sret`` or ``vret`` credit before it has opened its first batch after
+reset, at least seven cycles after the spine's reset ends, so the slice is out
+of reset by then. A beat that arrives at a receiver in reset
+is dropped, and so is a credit that arrives at a sender in reset. Since both
+sides are reset together, no count is left unequal after a reset.
+
 Batch flow control
 ~~~~~~~~~~~~~~~~~~
 
-A slice holds at most two batches. ``link_ready`` falls when the slice cannot
-take the next index: when its replay and input storage is full, or when the
-next batch would be the third that the slice holds. A batch is held from its
-first link transfer until its last code has been sent on ``sret_data`` and
-its last vertex on ``vret_data``. The vertices of a batch
-are sent once all its positions have their codes. A slice releases its
-batches in link order, so a later batch with no vertices does not give up its
-list half ahead of an earlier one.
+The slice returns a link credit whenever its free lanes, less four for each
+credit that it has returned and that has not yet come back as a beat, are at
+least four. A beat of fewer than four lanes therefore gives its unused room
+back. The link reader in the spine captures each credit and can use it for a
+request in the next cycle, so a beat reaches the pins three cycles after the
+credit did.
+
+A slice holds at most two batches. The spine sends the first beat of batch k
+to its slice only after it has received batch k-8's last code and its last
+vertex (or knows that batch k-8 has no vertex), so a slice never receives the
+lanes of a third batch. The beat may be on the pins as early as the cycle
+after the last of those beats was, and the slice must take it then.
+A slice may stall while it holds no ``sret`` credit, and then need not take
+the next batch's lanes until the held batch's codes have left. A batch is held from its first link transfer until its last
+code has been sent on ``sret_data`` and its last vertex on ``vret_data``. The
+vertices of a batch are sent once all its positions have their codes. A slice
+releases its batches in link order, so a later batch with no vertices does
+not give up its list half ahead of an earlier one.
+
+The spine returns ``sret`` credits for the free rows of the slice's
+connectivity ring. It grants ``vret`` credits in batch order, exactly one for
+each beat of a batch (the batch's vertex count over four, rounded up), so a
+slice always uses a ``vret`` credit for a beat of its oldest batch that still
+has vertices to send. A slice whose credits run out holds its codes and vertices, which
+stalls its pipeline but loses nothing.

@@ -142,16 +142,17 @@ in order, each within an aligned 512-byte block. A burst is issued only while
 the return buffer has a free line for each of its beats. Lines are freed out
 of order, so the fetch credits count released lines.
 
-The return buffer holds 64 lines of 512 bits in the eight 64x64 SRAMs. It is
-written from ``l2_rdata`` and read by decode. Decode keeps one read pointer
-for the open batch of each slice and decodes one line a cycle, up to 16
-indices, for one slice in turn. It handles an unaligned start and end of a
-draw and marks primitive restarts.
-
-The batcher cuts the index stream into batches of up to 96 and gives batch k
-to slice k mod 4. A link buffer of 16 to 32 indices for each slice feeds that
-slice's 140-bit link at up to four indices a cycle, so all four links run at
-once.
+The return buffer holds 64 lines of 512 bits in the eight 64x64 SRAMs, one
+64-bit column a macro. It is written from ``l2_rdata``. The batcher cuts the
+index stream into batches of up to 96 and gives batch k to slice k mod 4.
+Each slice has a link reader in the spine, which reads its batch straight
+from the return buffer. Every column macro has a read port of its own, so the
+four readers read different columns in the same cycle. A reader reads one
+aligned group a cycle (two columns for 32-bit indices, one column for 16-bit
+indices, half a column for 8-bit indices, four indices in each case), keeps
+the indices of its batch, marks primitive restarts and loads the slice's
+link register. No index is stored in the spine between the return buffer and
+the link register.
 
 In the slice each index is hashed to a bank and an entry. The collision
 crossbar merges lanes that carry the same key in one cycle into one lookup
@@ -163,11 +164,64 @@ the next slot of its batch and inserts the index. Slots leave on
 ``sret_*`` in position order, and new vertices are written to the batch's
 vertex list, from which they leave on ``vret_*`` in slot order.
 
-The drain keeps a connectivity buffer of one batch for each slice, filled from
-all four ``sret`` links at once, and sends the oldest batch's codes on
-``conn_*`` at up to 16 a beat. It prefetches vertices from every slice's
-``vret`` link into a buffer for that slice and sends the oldest batch's
-vertices on ``vtx_*`` at up to eight a beat.
+The drain keeps a connectivity buffer for each slice, filled from all four
+``sret`` links at once, and sends the oldest batch's codes on ``conn_*`` at up
+to 16 a beat. It prefetches vertices from every slice's ``vret`` link into a
+vertex queue for that slice and sends the oldest batch's vertices on
+``vtx_*`` at up to eight a beat.
+
+Slice boundary
+--------------
+
+Every slice port is registered on both sides, so that a slice port's budget
+is a path from a flop to the pin on one side and from the pin to a flop on
+the other. In the slice the five inputs (``link_valid``, ``link_data``,
+``sret_ready``, ``vret_ready``, ``rst_n``) go straight into flops placed at
+the pins, and the five outputs come straight from flops. In the spine the
+link register of each reader, the write row of each connectivity buffer and
+the first entry of each vertex queue are the flops at that slice's pins, and
+``link_ready``, ``sret_valid`` and ``vret_valid`` are captured by flops there
+as well. These buffers are therefore placed beside their slice's pins.
+
+With a flop on each side, a sender learns that a beat has been taken two
+cycles late at the earliest, so the three interfaces carry their flow control
+by credits (see Credits in the Interface document). A receiver must hold room
+for every beat that its credits allow, so its buffer covers the credit loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - credit loop (cycles, room freed to room filled)
+     - receiver's storage
+   * - link
+     - 6: credit register, spine's capture, column read, link register,
+       slice's capture, lane buffer write
+     - lane buffer in the slice, 32 lanes (eight credits)
+   * - ``sret``
+     - 4: credit register, slice's capture, slice's output register, write row
+     - connectivity ring of 24 rows for each slice in the spine
+   * - ``vret``
+     - 6: credit register, slice's capture, vertex list read, output register,
+       first entry, pool entry
+     - shared vertex pool of six beats in the spine
+
+An index that meets no bank or key conflict has its code on ``sret_data``
+seven cycles after the link transfer of the last position of its code beat,
+against the limit of 8. The count starts at that position because a code beat
+whose four positions come in two link beats waits for the second.
+
+The spine sends the first beat of a batch to a slice only once the slice has
+returned everything of the batch two before it on that slice, so a slice
+never receives a third batch. A credit only gives room and cannot say which
+batch a beat belongs to, so the slice could not hold a third batch back
+itself.
+
+The link data stage in the spine is the longest new path: the column macro's
+read (240 ps with the derate), about 100 to 180 um of wire from the return
+buffer at the north end to the link registers beside the slices' pins, the
+group select and a shift of at most three lanes, and the register's setup,
+the uncertainty and the skew, about 800 ps in all.
 
 The port-level rules, the batch numbering and the slot codes are given in the
 Interface document. The Spine and Slice documents hold the microarchitecture.
@@ -223,46 +277,27 @@ on ``sret_data``, within 8 cycles of its link transfer.
 Unit rate
 ~~~~~~~~~
 
-When each slice retires a batch in 32 cycles, the four slices take
-4 x 96 / 32 = 12 indices a cycle. Decode gives up to 16 indices a cycle, and
-the connectivity drain sends a batch in six beats of 16 codes, 24 beats in 32
-cycles, so neither limits the rate.
+The four slices take 4 x 96 / T indices a cycle when each retires a batch in
+T cycles. The link readers give up to 16 indices a cycle, four for each
+slice, and the connectivity drain sends a batch in six beats of 16 codes, so
+neither limits the rate.
 
 A batch of the strip-ordered list holds 32 triangles and 34 vertices. Four
-batches therefore bring 136 vertices in 32 cycles, which is 17 beats of eight.
-Because a beat never carries two batches, each batch takes five beats, 20 in
-all. At four vertices a beat the same batches would take 34 cycles, or 36
-with whole beats, which is more than 32. The drain therefore packs eight
-vertices a beat.
+batches therefore bring 136 vertices in T cycles. Because a beat never carries
+two batches, each batch takes five beats of eight. The drain packs eight
+vertices a beat where it holds two ``vret`` beats of a batch.
 
-A slice sends at most four vertices a cycle on ``vret``, so eight a beat can
-be kept up only from vertices fetched before the batch became the oldest.
-With P vertices of a batch already in its slice's prefetch buffer and four
-more arriving each cycle, a 34-vertex batch takes the beats below. At the
-slices' rate a batch completes every 8 cycles on average.
-
-.. list-table::
-   :header-rows: 1
-
-   * - prefetch depth P
-     - beats for 34 vertices
-   * - 0 (``vret`` straight to ``vtx``)
-     - 9
-   * - 8
-     - 8
-   * - 16
-     - 6
-   * - 20
-     - 5
-
-A depth of 8 vertices for each slice, two ``vret`` beats, lets the drain just
-keep up with the slices on this workload, with no margin. A depth of 16 leaves
-two cycles in eight. The depth is set in the Spine document within the
-spine's scan budget (see Scan). A batch of 96 new vertices takes about 21
-beats at a depth of 16 and 23 at a depth of 8, so a stream of such batches is
-limited by the drain to about 4 to 5 indices a cycle. The top testbench's
-sustained workload measures the unit's rate and each slice's cycles per
-batch.
+Every slice port is registered on both sides, so the vertices reach the spine
+by credits over a loop of six cycles, and the spine holds them in one pool
+(see Scan for its size). One ``vret`` credit is granted a cycle, four vertices
+a cycle for the unit, which gives nine grants for a 34-vertex batch and 36
+cycles for four batches. The unit's figure is therefore 40 cycles a batch, the
+one that the requirements give at ``HASH_BANKS`` = 4, and the unit takes
+4 x 96 / 36 = 10.7 indices a cycle on this workload. The reason is the scan
+budget in the Scan section. A batch of 96 new vertices needs 24 grants, so a
+stream of such batches is limited by the drain to 4 indices a cycle. The top
+testbench's sustained workload measures the unit's rate and each slice's
+cycles per batch.
 
 Return buffer and L2 latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,12 +556,18 @@ Every clock gate is forced open while its domain's reset is asserted, so that
 the synchronous reset reaches the flops behind it. The reset is ORed into the
 gate's enable ahead of its latch.
 
-The handshake outputs that the Interface document holds at 0 while a reset pin
-is low (``draw_ready``, ``l2_arvalid``, ``l2_rready``, ``vtx_valid``,
-``conn_valid`` and ``reg_ack``) are forced to 0 by the reset pin itself,
-besides being reset. They therefore fall as soon as the pin is asserted, ahead
-of the synchroniser. The path from each reset pin to these outputs is bounded
-by a maximum delay in the constraints.
+The handshake outputs (``draw_ready``, ``l2_arvalid``, ``l2_rready``,
+``vtx_valid``, ``conn_valid`` and ``reg_ack``) are registers with a
+synchronous reset, so they fall at the third edge of their clock after the
+pin is asserted, as the Resets section of the Spine document gives in detail.
+No path joins a reset pin to an output.
+
+The slice takes its reset from one register in the spine and registers it
+once more at its pin, so its logic is in reset from the third ``clk`` cycle of
+``rst_n`` low at the unit's pin until two cycles after the spine leaves reset.
+In the first two cycles of ``rst_n`` low at the slice's pin the slice's
+outputs can still carry credits and beats, which the spine, already in
+reset, drops.
 
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``cfg_clk``
 cycles for ``cfg_rst_n`` (Interface, Resets). They cover the following
@@ -601,29 +642,56 @@ on a synchroniser's first stage, because the wire to ``scan_out`` would then
 load the node that has to resolve. The RTL drives ``scan_out`` low and the
 chains are stitched in the layout.
 
-Most of the spine's flops are storage, so its budget is counted here.
+Most of the spine's flops are storage, so its budget is counted here. The
+first synthesis of the spine, with decode unpacking whole lines into link
+buffers of 32 indices, held 13,750 flops (45,631 cells), and its four chains
+3,410 to 3,448 flops. The link readers take the indices straight from the
+return buffer, and the other buffers are sized from the occupancy measured in
+the top testbench's sustained run, so that every spine flop fits in four
+chains of under 2,000 with room to balance them.
 
 .. list-table::
    :header-rows: 1
 
-   * - storage
+   * - unit
      - flops
-   * - connectivity buffers, 96 codes of 8 bits for each slice
-     - 3,072
-   * - link buffers, 34 bits an index for each slice
-     - 2,176 at 16 indices, 4,352 at 32
-   * - vertex prefetch, 40 bits a vertex for each slice
-     - 160 for each vertex of depth, 1,280 at 8, 2,560 at 16
-   * - L2 beat register at the pins
-     - 512
-   * - southern output stages
-     - 482
+   * - link readers and column arbiter (link registers of 141 bits)
+     - 750
+   * - connectivity rings, 24 rows of four 7-bit codes for each slice, with
+       their credits and running maxima
+     - 3,168
+   * - drain with the ``conn_data`` register
+     - 221
+   * - first vertex entries, 142 bits for each slice
+     - 568
+   * - vertex pool of six beats, credits and the ``vtx_data`` register
+     - 1,169
+   * - command queue, fetch, return buffer (L2 beat register, line state),
+       batcher, registers and resets
+     - 1,770
+   * - spine
+     - 7,646
 
-The spine's sizes must keep its total, control included, under 7,996 flops.
-With the link buffers at 32 indices, the rows above come to 8,418 flops before
-any prefetch, which is over the limit. The first synthesis gives the spine
-13,750 flops, and its four chains hold 3,428 to 3,466 flops each. The limit
-is not met for the spine's chains, and this is open.
+The figures come from a synthesis of the spine alone with the SRAMs as black
+boxes and are estimates until the placed netlist gives the chain lengths.
+7,646 flops make four chains of 1,912, under 2,000.
+
+The rings and the pool are sized against the rate. With four slices, each
+batch must leave both southern ports within eight cycles for 32 cycles a
+batch. The drain starts a batch only when the one before it is complete, and
+a ring of 20 rows made each batch wait about 11 cycles for its last rows (44
+cycles a batch in the top testbench), so a ring holds a whole batch of 24
+rows. A pool entry comes back for its next grant six cycles after it was
+granted, so six entries allow a ``vret`` grant in every cycle. One grant a
+cycle brings four vertices a cycle, and a strip-ordered batch of 34 vertices
+needs nine beats, so four batches take 36 cycles. Two grants a cycle would
+need a pool of twelve, and the spine would hold about 8,400 flops, more than
+four chains of under 2,000 can take without storage in macros or out of scan.
+Each slice therefore retires a batch within 40 cycles in the unit, the figure
+that the requirements give at ``HASH_BANKS`` = 4, and the top testbench's
+sustained run measures 36.00. The slice alone still retires a batch within
+32 cycles.
+
 
 Power
 -----

@@ -91,14 +91,28 @@ run() {
   fi
 }
 
-# batch and drain protocol
+# batch and drain protocol: three batches with resets, then five batches of
+# up to two rows without resets so that a list half is handed on, with the
+# third batch held back by the slice or by the spine
+five="BATCHES=5 MAX_ROWS=2 RESETS=0"
+overflow="overflow: a beat arrived without room"
+credits="credit counts within zero and the receiver's room"
 run batch_protocol batch_protocol pass
-run batch_link_takes_third batch_protocol "list half reused while a batch owns it" LINK_HOLDS_TWO=false
-run batch_release_out_of_order batch_protocol "list half reused while a batch owns it" RELEASE_IN_ORDER=false
-run batch_sret_ignores_buffer batch_protocol "connectivity buffer reused while a batch owns it" SRET_WAITS_FOR_BUFFER=false
-run batch_buffer_freed_early batch_protocol "deadlock" BUFFER_HELD_FOR_VERTICES=false
-run batch_vtx_guesses_count batch_protocol "vertex beat of another batch" VTX_WAITS_FOR_COUNT=false
-run batch_fifo_one_beat batch_protocol "deadlock" VRET_FIFO_DEPTH=1
+run batch_five_batches batch_protocol pass $five
+run batch_link_takes_third batch_protocol "list half reused while a batch owns it" $five LINK_HOLDS_TWO=false
+run batch_release_out_of_order batch_protocol "list half reused while a batch owns it" $five RELEASE_IN_ORDER=false
+run batch_spine_waits_for_half batch_protocol pass $five LINK_HOLDS_TWO=false SPINE_WAITS_FOR_HALF=true
+run batch_spine_waits_out_of_order batch_protocol pass $five LINK_HOLDS_TWO=false SPINE_WAITS_FOR_HALF=true RELEASE_IN_ORDER=false
+run batch_spine_waits_for_codes batch_protocol "list half reused while a batch owns it" $five LINK_HOLDS_TWO=false SPINE_WAITS_FOR_HALF=true SPINE_WAIT_COVERS_VERTICES=false
+run batch_vtx_skips_undecoded batch_protocol "vertex beat of another batch" VTX_WAITS_FOR_DECODE=false
+run batch_ring_one_row batch_protocol "deadlock" RING_ROWS=1
+run batch_queue_one_entry batch_protocol "deadlock" QUEUE_ENTRIES=1
+run batch_credits_before_open batch_protocol "deadlock" FIRST_CREDITS_AT_OPEN=false
+run batch_sret_credit_at_write batch_protocol "$overflow" SRET_CREDIT_AT_READ=false
+run batch_vret_credit_at_arrival batch_protocol "$overflow" VRET_CREDIT_AT_LAUNCH=false
+run batch_sret_without_credit batch_protocol "$credits" SRET_NEEDS_CREDIT=false
+run batch_counts_kept_in_reset batch_protocol "$credits" COUNTS_CLEARED_IN_RESET=false
+run batch_takes_in_reset batch_protocol "transfer accepted in reset" DROPS_IN_RESET=false
 
 # bank pipeline: four lanes with batches of one beat, then of two beats, and
 # two lanes with batches of two full beats
