@@ -32,7 +32,9 @@
       "+test=random +seed=2 +hash_banks=4",
       "+test=reset_mid +seed=3 +hash_banks=4",
       "+test=reset_min +seed=4 +hash_banks=4",
-      "+test=entries +hash_banks=4"
+      "+test=entries +hash_banks=4",
+      "+test=groups +seed=6 +hash_banks=4",
+      "+test=reset_idle +seed=7 +hash_banks=4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,8 +9,9 @@ vertex list on ``vret``. Two batches can be held at once, one in each half of
 its tables. The ports and their protocol are those of the Slice ports
 section of the Interface document.
 
-The slice is a single clock domain. Every register and SRAM is clocked from
-one clock gate, so no path crosses between gated and free-running flops.
+The slice runs on ``clk`` alone. Its pin registers and credit counters are
+clocked by ``clk`` itself, and every other register and every SRAM by one
+clock gate (see Clock gate and reset).
 
 Units
 -----
@@ -21,9 +22,11 @@ Units
    * - module
      - function
    * - ``vru_slice``
-     - reset retiming, clock gate, port gating, unit instances
+     - reset register, clock gate, unit instances
+   * - ``vru_slice_ports``
+     - pin registers, link credits, ``sret`` and ``vret`` credit counts
    * - ``vru_slice_control``
-     - batch halves, ``link_ready``, batch start and release
+     - batch halves, batch start and release
    * - ``vru_slice_issue``
      - lane buffer, issue of replays and new lanes, hash
    * - ``vru_slice_crossbar``
@@ -40,9 +43,10 @@ Units
 Pipeline
 --------
 
-An index moves through six stages. A lookup that meets no bank or key
-conflict has its code on ``sret_data`` six cycles after its link transfer,
-against the specification's limit of eight.
+An index moves through seven stages. A lookup that meets no bank or key
+conflict has its code on ``sret_data`` seven cycles after the link transfer,
+at the pins, of the last position of its code beat, provided the slice holds
+an ``sret`` credit. The specification's limit is eight.
 
 .. list-table::
    :header-rows: 1
@@ -51,38 +55,125 @@ against the specification's limit of eight.
      - cycle
      - work
      - registered at its end
-   * - L, link
+   * - P, port
      - t
-     - link transfer, beat written into the lane buffer
+     - link transfer at the pins
+     - input register
+   * - L, link
+     - t+1
+     - beat written into the lane buffer, batch start, link credit decision
      - lane buffer, ``link_ready``
    * - I, issue
-     - t+1
+     - t+2
      - replays, then new lanes of the same batch, position and hash of each lane
      - lane registers
    * - X, crossbar
-     - t+2
+     - t+3
      - merge, bank grant, guard, losers into the replay queue, bank read address
      - replay queue, bank lookup registers, compare lane registers
    * - C, compare
-     - t+3
+     - t+4
      - bank read data, key compare, bypass, valid bit, hit or miss
      - recent insert, write lane registers
    * - W, write
-     - t+4
+     - t+5
      - slot assignment, bank write, valid update, staging write, vertex list write
      - staging, vertex counters, older insert, write combining
    * - S, send
-     - t+5
-     - next slot beat from the staging, vertex list read
+     - t+6
+     - next slot beat from the staging once a credit is held, vertex list read
      - ``sret`` and ``vret`` output registers
+
+Ports and credits
+-----------------
+
+Every input pin goes straight into a flop and every output pin comes straight
+from one, so that a port path holds nothing but wire and buffers between the
+pin and its register. No logic joins an input pin to an output pin or to the
+enable of a clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock
+     - loaded
+   * - reset register
+     - 1
+     - ``clk``
+     - from ``rst_n``, every cycle
+   * - input register
+     - 141
+     - ``clk``
+     - from ``link_valid`` and ``link_data``, every cycle
+   * - credit captures
+     - 2
+     - ``clk``
+     - from ``sret_ready`` and ``vret_ready``, every cycle
+   * - ``link_ready``
+     - 1
+     - ``clk``
+     - by the link credit decision
+   * - ``sret_valid``, ``sret_data``
+     - 33
+     - gated
+     - by the slot return
+   * - ``vret_valid``, ``vret_data``
+     - 161
+     - gated
+     - by the vertex return
+
+A flop that holds the reset register of the previous cycle qualifies the
+captured ``link_valid``, ``sret_ready`` and ``vret_ready``, so a beat or
+credit that reaches the pins in a cycle in which the slice's logic is in reset
+is dropped.
+
+Link credits
+~~~~~~~~~~~~
+
+The lane buffer holds 32 lanes, eight credits of four lanes. The slice counts
+its outstanding link credits, those that it has returned on ``link_ready`` and
+whose beat has not yet left the input register. In every cycle it adds the
+lanes that the buffer will hold at the end of the cycle and four lanes for
+every credit that will then be outstanding, counting a credit on
+``link_ready`` in this cycle as returned and the beat in the input register as
+received. While the sum is at most 28, ``link_ready`` is set for the next
+cycle. Free lanes less four for each outstanding credit are then at least
+four, so the slice returns at most one credit a cycle, never has more than
+eight outstanding, and gets back the unused room of a beat with fewer than
+four lanes once the beat has been written.
+
+The credit loop is six cycles: the credit register, the spine's capture, its
+column read, its link register, the input register and the lane buffer write.
+Eight credits in a loop of six cycles let the link carry a beat in every
+cycle, full or partial, while the issue stage keeps up.
+
+Return credits
+~~~~~~~~~~~~~~
+
+The slice keeps a count for ``sret`` and one for ``vret``: the credits
+captured from ``sret_ready`` or ``vret_ready`` less the beats sent. A beat is
+loaded into its output register only while the count, as it will stand at the
+end of the cycle, is above zero. So ``sret_valid`` or ``vret_valid`` is high
+only while the count as of the end of the previous cycle is above zero, every
+cycle with it high is a transfer, and a credit returned at the pins in cycle c
+allows a beat from cycle c+2. Without a credit the beat waits in the staging
+or the vertex list and the pipeline behind it stalls, as for any full buffer.
+Each count has six bits, enough for more credits than any connectivity ring
+or vertex pool of the spine can grant.
 
 Issue
 -----
 
-The lane buffer holds 12 indices. ``link_ready`` is registered and is high
-when at most 8 indices remain after the current cycle, so a full beat always
-finds room and the issue stage always finds four new lanes behind a
-registered ready.
+The lane buffer is a ring of 32 lanes (``LANES``) in four columns of eight
+rows, lane e in column e mod 4. It is written from the input register in the
+cycle after the link transfer, with the valid lanes of the beat packed at the
+tail. A beat carries one to four lanes of one batch, and any beat of a batch
+can be partial. The four lanes of a beat and the four lanes that the issue
+stage reads at the head fall in four different columns, so each column has
+one write row chosen by the tail and one read row chosen by the head, and
+the issue stage turns the four column outputs by the head's low two bits.
 
 Each cycle the issue stage fills four lanes. Replays come first, in the order
 in which they lost, and new lanes follow in position order. A cycle never
@@ -90,9 +181,8 @@ carries lanes of two batches. When the replay queue holds lanes of the older
 batch, the new lanes of the next batch wait, and the issue of a batch's new
 lanes stops at its last index. This rule keeps one batch half in each of the
 crossbar, compare and write stages, which is what makes the slot counter, the
-merge and the vertex list write single-batch operations. Its cost is about
-1.7 cycles per batch on random distinct indices and nothing on the
-strip-ordered workload.
+merge and the vertex list write single-batch operations. It costs cycles only
+when replays of one batch hold back the first lanes of the next.
 
 Each lane carries its index, restart flag, position (0 to 95), bank and
 entry, and a one-hot copy of the bank for the crossbar and compare. The
@@ -250,7 +340,8 @@ Slot staging and slot return
 Each half has 96 code registers of seven bits and 96 ready bits, written by
 position in the write stage. The slot return sends the oldest batch's codes
 four a beat in position order. A beat is loaded into the ``sret`` output
-register as soon as all its positions are ready. The last beat of a batch is
+register as soon as all its positions are ready and the ``sret`` count allows
+it, and ``sret_valid`` is high for that one cycle. The last beat of a batch is
 known from the batch length, which the issue stage records when it issues
 the batch's last index, and its empty lanes are 0.
 
@@ -294,44 +385,77 @@ that half.
 The vertex return starts when every position of the oldest batch has its
 code. It reads one word from each SRAM a cycle. The SRAM output holds while
 idle and acts as the first of two output stages, so a beat can be sent every
-cycle while ``vret_ready`` is high. A batch without vertices sends no beat.
+cycle while the ``vret`` count allows it. A batch without vertices sends no
+beat, and its vertices count as sent once all its positions have their
+codes.
 
 Batch flow control
 ------------------
 
-Batches use the two halves in turn. A half is held from the first link
-transfer of its batch until the batch's last code beat and last vertex beat
-have been transferred. ``link_ready`` is low when the next beat would start a
-batch in a half that is still held, so a slice never holds a third batch. The
-returns keep batch order, so halves are released in order.
+Batches use the two halves in turn. A half is held from the cycle in which
+the first beat of its batch leaves the input register until the batch's last
+code beat and last vertex beat have been sent, and it is released in the
+cycle after the later of the two. The returns keep batch order, so halves are
+released in order.
 
-In steady state the next batch starts as soon as the older batch's vertices
-have drained, while the younger batch is still in the lookup pipeline, and
-there is no bubble between batches on the strip-ordered workload. A batch of
-96 new vertices needs 24 cycles of vertex return, which sets the pace for
+The slice has no flow control of its own for batches. The spine sends the
+first beat of a batch only after it has received the last code beat and the
+last vertex beat of the same slice's batch two before it, or knows from its
+codes that that batch has no vertex, so a slice never receives a third batch.
+The margin is two cycles. A last beat sent in cycle u releases its half at
+the end of u+1. The spine captures the beat at the end of u and asks for the
+next batch's first group in u+1 at the earliest, so that beat reaches the pins
+in u+3 and leaves the input register in u+4. A batch without vertices has its
+vertices marked sent as soon as its codes are complete, which is before its
+last code beat is sent, so it gives the same margin.
+
+In steady state the next batch starts soon after the older batch's vertices
+have drained, while the younger batch is still in the lookup pipeline. A batch
+of 96 new vertices needs 24 cycles of vertex return, which sets the pace for
 batches with few repeated indices.
 
 Clock gate and reset
 --------------------
 
-One ``vru_clock_gate`` clocks the whole slice. Its enable is high while
-``link_valid`` is high, while a batch is held, while ``link_ready`` is still
-low, and while either reset is low, so that synchronous resets reach every
-flop behind it. Its test enable is ``scan_enable``. An idle slice holds no
-batch, so its lookup pipeline, tables and returns are all stopped.
+The reset register, the pin registers, the credit counts and ``link_ready``
+run on ``clk`` itself. A beat can arrive in any cycle, because after reset the
+spine may hold eight link credits while the slice has no batch, and ``sret``
+credits reach an idle slice whenever the spine drains its connectivity ring.
+A gate in front of these 162 flops would therefore be open almost always.
 
-``rst_n`` is registered once for fan-out. In ``scan_mode`` the pin is used
-directly. The retimed reset lags the pin by a cycle, so ``link_ready``,
-``sret_valid`` and ``vret_valid`` are also forced low by the pin itself while
-it is low. ``link_ready`` rises in the second cycle after ``rst_n`` rises.
+One ``vru_clock_gate`` clocks everything else, the SRAMs included. Its enable
+is high while the input register holds a beat, while a batch is held, and
+while the reset register is low, so that the synchronous reset reaches every
+flop behind it. The enable comes from flops only, and its test enable is
+``scan_enable``. The credit logic is outside the gate, so the enable needs
+neither captured credits nor credits still to be returned. An idle slice holds
+no batch, and its lane buffer is then empty, so its lookup pipeline, tables
+and returns are all stopped.
+
+``sret_valid`` and ``vret_valid`` are behind the gate. They are high only
+while a batch is held, and a half is released one cycle after its last beat,
+so the edge that lowers them always passes the gate.
+
+``rst_n`` goes straight into the reset register, and every register of the
+slice is reset synchronously from it. The register is scanned like any other,
+so ``scan_mode`` is not used. The slice's logic is in reset from the cycle
+after ``rst_n`` falls through the cycle in which it rises again. The outputs
+are registers reset from the reset register, so ``link_ready``,
+``sret_valid`` and ``vret_valid`` are 0 from the second cycle of the logic's
+reset until it ends. In its first cycle they still show what was loaded
+before, which the spine, already in reset, drops. ``link_ready`` is first
+high in the second cycle after the logic's reset ends, two cycles after
+``rst_n`` rises, and the first eight credits follow in consecutive cycles.
 ``scan_out`` is driven 0, as the chains are stitched in the layout.
 
 Measured performance
 --------------------
 
-The figures below were measured in simulation with the link always valid and
-both returns always ready, as cycles between consecutive retired batches of
-96 indices in steady state.
+The figures below were measured with the slice testbench on the earlier
+design of the slice, whose ports used a valid/ready handshake without
+registers at the pins, with the link always valid and both returns always
+ready. They are cycles between consecutive retired batches of 96 indices in
+steady state, and have not yet been measured on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +473,6 @@ both returns always ready, as cycles between consecutive retired batches of
      - 27.6
      - 27.6
 
-The strip-ordered list is limited by the link at four indices a cycle,
+The strip-ordered list was limited by the link at four indices a cycle,
 because consecutive indices fall in different banks. The specification's
 targets are 32 cycles at 8 banks and 40 at 4 banks.

@@ -133,13 +133,64 @@ and every run of the design description carries ``+hash_banks=4``. A run ends
 with ``BENCH PASS`` or stops at the first error with ``BENCH FAIL``, the test,
 the cycle and what was seen.
 
-The driver sends only legal link traffic. Valid lanes are a prefix of the
-beat, every beat but a batch's last carries four indices, and ``last`` is set
-on the batch's final index. The index field of a restart lane carries random
-bits, because the slice must not use it. Idle cycles on the link and random
-or held-low ``sret_ready`` and ``vret_ready`` are added in some runs. All
-stimulus and run control change on the falling edge of ``clk`` or after the
-rising edge, and the monitor samples at the rising edge.
+The bench stands for the spine on all three interfaces and keeps the credit
+rules of the Interface document (section Credits) as the spine does.
+
+On the link the bench sends a beat only while it holds a credit, counting a
+credit from the cycle after the one in which ``link_ready`` was high. The
+sustained runs use every credit at once. The random runs keep each credit
+back for a random 0 to 4 cycles and add idle cycles. Valid lanes are a prefix
+of the beat, ``last`` is set on the batch's final index, and the index field
+of a restart lane carries random bits, because the slice must not use it.
+In the random runs any beat of a batch may carry 1 to 4 indices. In the
+``groups`` run the beats follow the aligned groups of the link readers. Every
+batch of a draw starts at the draw's offset in a group of four indices, so
+its first beat holds the rest of that group, each later beat one whole group,
+and its last beat the start of a group. In the other runs every beat but a
+batch's last carries four indices. The first beat of batch b is
+sent only once batch b-2 has returned its last code and, if it has vertices,
+its last vertex, at the earliest in the cycle after that return.
+
+As receiver the bench returns ``sret`` credits for the rows of a connectivity
+ring and ``vret`` credits for the entries of a vertex pool, and a row or an
+entry is free again some cycles after its beat. ``vret`` credits are granted
+in batch order, exactly U/4 rounded up for each batch, from the cycle after
+the batch's last code beat, with U taken from its codes. Neither kind is
+returned before the sixth cycle with ``rst_n`` high, since the spine opens
+its first batch at least seven cycles after its own reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - ring rows
+     - pool entries
+     - a row or entry free again after
+     - a free row or entry returned
+   * - sustained and directed
+     - 20
+     - 8
+     - 3 cycles
+     - at once, one credit a cycle
+   * - random phases
+     - 1 to 20
+     - 1 to 8
+     - 0 to 11 cycles
+     - in 30 to 100% of cycles, with holds of one kind
+
+The spine's reset runs one cycle ahead of the slice's pin, so the bench drives
+``link_valid``, ``sret_ready`` and ``vret_ready`` low in every cycle in which
+``rst_n`` is low and drops what the slice sends from the cycle before the fall
+until the rise. The slice registers ``rst_n``, so its logic is reset from the
+second cycle of ``rst_n`` low until the first cycle of ``rst_n`` high, and its
+outputs, which come straight from flops, show the reset a cycle later. Counting
+the first cycle in which ``rst_n`` is high after a reset as the first cycle
+after the rise, the slice may therefore drive a credit or a beat in the first
+two cycles of ``rst_n`` low and never from the third cycle of ``rst_n`` low
+through the second cycle after the rise. Its first link credit comes in the
+third cycle after the rise, the first in which its logic can drive one. The
+bench models the slice's ``sret`` and ``vret`` counts from the pins, as 0 in
+every cycle in which the slice's logic is in reset.
 
 The scoreboard keeps every batch sent since the last reset and pairs the
 returns with it by order. A batch is retired when its last slot beat and, if
@@ -152,55 +203,74 @@ is checked against the same rules as ``check_batch``.
    * - check
      - when
    * - slot codes: ``8'hFF`` on a restart, 0 to ``8'h5F`` otherwise, empty lanes of the last beat 0
-     - every ``sret`` transfer
-   * - a code only for a position that has arrived on the link
-     - every ``sret`` transfer
+     - every ``sret`` beat
+   * - a code only for a position whose link transfer came in an earlier cycle
+     - every ``sret`` beat
    * - vertices in slot order (slot field equals the running count), at most one per non-restart position, each an index of the batch
-     - every ``vret`` transfer
+     - every ``vret`` beat
    * - the lanes above the one with ``last`` are 0, a batch without a vertex sends no beat
-     - every ``vret`` transfer
-   * - no vertex beat before the batch's last index has been taken
-     - every ``vret`` transfer
+     - every ``vret`` beat
+   * - no vertex beat before the batch's last index has been sent
+     - every ``vret`` beat
    * - vertex[code[p]] equals index[p], every slot is used, a repeated vertex shares its hash entry with another distinct index
      - retirement of each batch
-   * - valid held and data unchanged until the transfer, on ``sret`` and ``vret``
-     - every cycle out of reset
-   * - a batch's first index is taken only while fewer than two batches are held
-     - every link transfer
-   * - ``link_ready`` is 0 at every rising edge at which ``rst_n`` is 0
-     - every cycle in reset
-   * - a conflict-free index has its code on ``sret_data`` at most 8 cycles after its link transfer
-     - probe batches of the ``distinct`` run
-   * - with one return held low, the held batch stays held, and the next batch is answered on ``sret`` (``vret_ready`` low) or taken on the link (``sret_ready`` low) within 100 cycles
+   * - an ``sret`` or ``vret`` beat only while the slice's count of that kind, as at the end of the previous cycle, is above 0
+     - every cycle
+   * - at most eight link credits outstanding
+     - every link credit
+   * - no link credit, ``sret`` beat or ``vret`` beat from the third cycle of ``rst_n`` low through the second cycle after the rise
+     - every cycle
+   * - a link credit in the third cycle after the rise, and eight in that cycle and the seven after it
+     - every reset, and after power-up
+   * - a link beat and ``sret`` and ``vret`` credits that reach the slice while its logic is in reset are dropped: the beat gets no code and leaves the eight link credits whole, and with no later credit the slice sends no return beat
+     - four resets of the ``reset_idle`` run
+   * - eight link credits outstanding once no batch is held and no beat has been sent for 24 cycles, so the unused room of a partial beat comes back
+     - every cycle, and at the end of a run
+   * - a code beat of conflict-free indices leaves at most 8 cycles after the link transfer of its last position, when the slice has held an ``sret`` credit at the end of every cycle since that transfer
+     - probe batches of the ``distinct`` and ``groups`` runs
+   * - with no ``vret`` credit granted, the held batch stays held and the next batch is answered on ``sret`` within 100 cycles; with no ``sret`` credit returned, the held batch stays held
      - ``distinct`` run
    * - the last code of a batch of distinct keys sent into an idle slice leaves no more than 2 cycles after the issue rule predicts
      - sharing batches of the ``distinct`` run
-   * - every batch retires, nothing is sent after the last one, no 3,000 cycles pass without a transfer while batches are held or without a retirement while the bench waits, a run stays within 40,000 cycles
+   * - every batch retires, nothing is sent after the last one, no 3,000 cycles pass without a transfer while batches are held or without a retirement while the bench waits, a run stays within 200,000 cycles
      - end of run, watchdog
 
-A batch counts as released in the cycle of its last return transfer, so the
-link may take the first index of the next batch in that same cycle. Returns
-seen at an edge at which ``rst_n`` is 0 are ignored, and the scoreboard is
+The spine never sends a beat or a credit into the slice's reset, since its
+own reset leads and its counts are 0. The stray beat and credits of
+``reset_idle`` are therefore outside what the spine does, and check only the
+rule of section Credits that a receiver or sender in reset drops them. The
+returns get no credit for 40 cycles after such a reset, so a credit that the
+slice counted shows as a return beat without a credit.
+
+With no ``sret`` credit the Interface document lets a slice stall its
+pipeline, so the bench does not require the next batch to be taken on the
+link while the held batch waits for ``sret`` credits. The scoreboard is
 emptied when the bench asserts reset, so any beat of a batch from before the
-reset fails as a beat without a batch.
+reset fails as a beat without a batch. After every reset with a batch waiting
+the bench sends the first beat in the cycle after the first link credit, and
+a run fails if it did not.
 
 The sharing check uses the issue and grant rules of Slice, sections Issue
 and Crossbar and replay queue. In each cycle the lowest lane of a bank is
 granted, the losers are issued again two cycles later ahead of new indices,
 and new indices fill every lane that the replays leave. From these rules the
 bench finds the crossbar cycle of the batch's last grant. The first beat
-reaches the crossbar two cycles after its link transfer, and a code leaves
-four cycles after its grant. A slice that leaves a lane empty while indices
-wait, or serves replays late, exceeds the 2-cycle margin on the fixed bank
-sequence, which keeps one replay in flight in most cycles.
+reaches the crossbar three cycles after its link transfer, one cycle later
+than before the slice's inputs were registered, so a conflict-free code
+leaves seven cycles after its link transfer, and a code leaves four cycles
+after its grant. A slice that leaves a lane empty while indices wait, or
+serves replays late, exceeds the 2-cycle margin on the fixed bank sequence,
+which keeps one replay in flight in most cycles. The bench sends the
+sharing batches with credits used at once, so that the lane buffer never runs
+empty.
 
 Runs
 ~~~~
 
-Every run starts with ``rst_n`` low for 20 cycles (16 in ``reset_min``),
-with the first link beat already valid during reset, so every run also
-checks a transfer in the first cycle after reset. Each run below also carries
-``+hash_banks=4``.
+Every run starts with ``rst_n`` low for 20 cycles (16 in ``reset_min``).
+Runs that stage batches during a reset send the first beat with the first
+link credit after it, so they also check a beat in the first cycle in which
+a credit allows it. Each run below also carries ``+hash_banks=4``.
 
 .. list-table::
    :header-rows: 1
@@ -209,28 +279,34 @@ checks a transfer in the first cycle after reset. Each run below also carries
      - traffic
      - figures printed
    * - ``+test=workload``
-     - 14 batches of the strip-ordered triangle list (0 1 2, 2 1 3, 2 3 4, 4 3 5 and so on) from random bases, link always valid, returns always ready
+     - 14 batches of the strip-ordered triangle list (0 1 2, 2 1 3, 2 3 4, 4 3 5 and so on) from random bases, credits used at once, returns as in the sustained row above
      - ``batch_cycles``
    * - ``+test=distinct``
-     - probe batches of conflict-free indices (each beat on four banks, no key repeated) into an idle slice, four pairs of batches with one return held low, 14 batches of 96 random distinct indices, then eight sharing batches of distinct keys into an idle slice (the fixed bank sequence and seven of random length on two to four banks)
+     - probe batches of conflict-free indices (each four consecutive positions on four banks, no key repeated) into an idle slice, four pairs of batches with the credits of one return held, 14 batches of 96 random distinct indices, then eight sharing batches of distinct keys into an idle slice (the fixed bank sequence and seven of random length on two to four banks)
      - ``code_latency_cycles``, ``distinct_batch_cycles``, ``sharing_excess_cycles``
    * - ``+test=allnew``
      - 14 batches of 96 consecutive indices from random bases, so U is 96, then 69 tail batches
      - ``allnew_batch_cycles``
    * - ``+test=reuse_conflict``
-     - the replay sequences below, batches of distinct keys on one bank to fill the replay storage, then batches of random length from pools of a few keys on one or two banks, some sharing an entry, with stalls in two of three rounds
+     - the replay sequences below, batches of distinct keys on one bank to fill the replay storage, then batches of random length from pools of a few keys on one or two banks, some sharing an entry, with random returns in two of three rounds
      -
    * - ``+test=random +seed=2``
-     - three release-order sequences, then batches of 1 to 96 indices from random, pooled, strip-like, consecutive and one-bank keys, restarts mixed in, batches of restarts only, link gaps, random stalls and long holds on one return
+     - three release-order sequences, then batches of 1 to 96 indices from random, pooled, strip-like, consecutive and one-bank keys, restarts mixed in, batches of restarts only, beats of 1 to 4 lanes anywhere in a batch, credits used late, link gaps, random returns and long holds of one return's credits
      -
    * - ``+test=reset_mid +seed=3``
-     - eight resets asserted with two batches held, returns held low and a batch half sent, then new traffic valid from the reset on
+     - eight resets asserted with two batches held and a batch half sent, six of them in a cycle with a link beat and a return credit on the pins, the others with the returns' credits held, then new traffic staged during the reset, all with partial beats, credits used late and random returns
      -
    * - ``+test=reset_min +seed=4``
-     - ten resets of exactly 16 cycles after random traffic for a random time, with traffic valid in the first cycle after each
+     - ten resets of exactly 16 cycles after random traffic for a random time, with partial beats, credits used late and random returns, and with traffic staged during each reset
      -
    * - ``+test=entries``
      - every one of the 256 fold values in both batch halves, each key twice in its batch and again two batches later in the reverse order
+     -
+   * - ``+test=groups +seed=6``
+     - 14 strip-ordered batches starting two indices into a group, probe batches of conflict-free indices at offsets 1 to 3, then 40 draws of one to three batches at a random offset, the draw's last batch of random length, from random, pooled, strip-like and consecutive keys and restarts, with random returns and credits used late
+     - ``groups_batch_cycles``, ``code_latency_cycles``
+   * - ``+test=reset_idle +seed=7``
+     - resets of 16, 17, 23 and 40 cycles on an idle slice, each twice, the second time with a batch staged during it, then 14 pairs of minimum-length resets with ``rst_n`` high for 1 to 14 cycles between them, which cut the slice's own reset and its first link credits short at each cycle, each followed by a batch, then four resets with a stray beat and credits in the second cycle of ``rst_n`` low and the first cycle after the rise
      -
 
 The replay sequences of ``reuse_conflict`` are directed. In the first, an
@@ -259,10 +335,10 @@ same keys come in the reverse order and get other slots, so an entry that is
 still valid from batch k gives a false hit.
 
 A release-order sequence of the ``random`` run sends a batch whose vertices
-are held by ``vret_ready`` low, a batch of restart markers only, and a third
-batch with vertices. The third batch uses the first batch's half of the
-vertex list, so taking it before the first batch has sent its last vertex
-would overwrite that batch's vertices.
+get no ``vret`` credit for a while, a batch of restart markers only, and a
+third batch with vertices. The second batch retires first, but the third
+uses the first batch's half of the vertex list, so the bench sends it only
+once the first batch has sent its last vertex, as the spine does.
 
 A tail batch of the ``allnew`` run opens with a beat that makes one, two or
 three new vertices (keys a a a a, a a a b or a a b c), and goes on with
@@ -299,9 +375,13 @@ retirement of the second to that of the last, divided by 12.
      - ``allnew``
      - cycles per retired batch of 96 new vertices
      -
+   * - ``groups_batch_cycles``
+     - ``groups``
+     - cycles per retired batch of the strip-ordered list, every batch starting two indices into a group
+     -
    * - ``code_latency_cycles``
-     - ``distinct``
-     - largest delay from a conflict-free index's link transfer to its code's transfer
+     - ``distinct``, ``groups``
+     - largest delay from the link transfer of a conflict-free code beat's last position to the code beat's transfer
      - at most 8, a failure above
    * - ``sharing_excess_cycles``
      - ``distinct``
@@ -309,14 +389,18 @@ retirement of the second to that of the last, divided by 12.
      - at most 2, a failure above
 
 The throughput goal is judged by the sign-off (``bench_batch_cycles``), not by
-the bench, so a figure above it does not fail a run.
+the bench, so a figure above it does not fail a run. With the beats of the
+``groups`` run one link beat can hold the last positions of two code beats,
+and the second of them leaves a cycle after the first, so a slice whose
+conflict-free codes leave seven cycles after their link transfer gives 8
+there.
 
 Results
 ~~~~~~~
 
-The slice RTL with ``HASH_BANKS`` of 4 passes all eight runs. The sign-off
-reports ``PASS`` for lock, design and bench, in 47 s for the whole command,
-of which the simulation itself takes 0.1 s.
+The slice RTL with registered ports and credits, at ``HASH_BANKS`` of 4,
+passes all ten runs. The sign-off reports ``PASS`` for lock, design and
+bench, the bench check in 62 s, of which the simulation itself takes 0.15 s.
 
 .. list-table::
    :header-rows: 1
@@ -325,16 +409,19 @@ of which the simulation itself takes 0.1 s.
      - value
      - architecture's estimate at 4 banks
    * - ``batch_cycles``
-     - 24.17
+     - 24.00
      - 31 plus the fill (fold hash in the reference model: 24.0)
    * - ``distinct_batch_cycles``
-     - 37.75
+     - 38.67
      - 35 plus the fill (reference model: 36.9)
    * - ``allnew_batch_cycles``
-     - 27.67
+     - 28.67
      - reference model: 25.2
+   * - ``groups_batch_cycles``
+     - 25.08
+     -
    * - ``code_latency_cycles``
-     - 6
+     - 7 in ``distinct``, 8 in ``groups``
      - at most 8
    * - ``sharing_excess_cycles``
      - 1
@@ -343,17 +430,25 @@ of which the simulation itself takes 0.1 s.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/vru_slice.toml --only mutants`` catches 29 of the 30
+``signoff run signoff/vru_slice.toml --only mutants`` catches 28 of the 30
 mutants drawn over all modules (the bar is 26) and all 20 of the control
-logic (the bar is 14), in 86 s. The survivor holds the test enable of the
-slice's clock gate at 1, so the gate never closes. The gate closes only
-while the slice holds no batch, the link is idle and ready and reset is
-over, and in that state every register either keeps its value through its
-own enable or is loaded from the stage before it before any valid bit uses
-it. The ports then carry the same values in every cycle, and no test at the
-ports can tell the two apart. With this mutant every run of the bench gives
-the same trace of all link, ``sret`` and ``vret`` signals, cycle for cycle,
-as the design.
+logic (the bar is 14), in 107 s, on the slice with registered ports and
+credits. Two survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it stays
+   * - the test enable of the slice's clock gate held at 1, so the gate never closes
+     - the gate closes only while the slice holds no batch and no beat is captured, and no run shows a difference at the ports when it stays open then
+   * - the flag that marks a batch half as held set in every cycle, not only at the first beat of a batch in that half
+     - every run passes with it. The flag opens the clock gate and lets a half's returns start, and a half without a batch has no ready code or vertex to send, so no port difference has been found
+
+A third survivor of the first mutant run on this RTL counted an ``sret`` credit that reached
+the slice in the first cycle after the rise of ``rst_n``, while its logic was
+still in reset. The stray credits of ``reset_idle`` were added for it, and
+that run now catches it.
 
 Two earlier survivors were answered with tests. The first held a bit of the
 word number of the write combining register at 0, which the tail batches of
@@ -367,15 +462,20 @@ Limits of the bench
 * The slot rules are checked with the bank count given by ``+hash_banks``.
   A slice run with the wrong count can fail on a legal duplicate or on the
   sharing check.
-* The 8-cycle latency is checked only in the probe batches of ``distinct``,
-  with ``sret_ready`` high, not for every conflict-free index of other runs.
+* The 8-cycle latency is checked only in the probe batches of ``distinct``
+  and ``groups``, not for every conflict-free index of other runs.
+* The slice's rule for returning link credits (free lanes less four for each
+  credit outstanding) is not visible at its ports. The bench checks it by its
+  effects: at most eight credits outstanding, eight after every reset, and all
+  eight back whenever the slice is idle.
+* The bench uses a link credit in the cycle after it arrives and frees a ring
+  row three cycles after its beat, a shorter loop than the spine's, so the
+  sustained figures are the slice's own rate.
 * The order in which the slice resolves misses is free and is not checked,
   beyond the density of the slots. For the same reason the order of bank
   grants is not visible.
 * The throughput runs use only 14 batches, so a figure carries about one
   cycle of error from the fill.
-* Returns during reset are not checked. The specification does not say what
-  the slice drives on ``sret`` and ``vret`` while ``rst_n`` is low.
 * The scan inputs are held at 0 and ``scan_out`` is not checked, because the
   chains stitched in the layout drive it in the final netlist. Scan shift is
   covered by its own simulation.
@@ -411,9 +511,9 @@ errors seen. It is run with::
    * - ``+test=backpressure``
      - random stalls on both southern ports, then ``conn_ready`` and ``vtx_ready`` each held low for 600 cycles while the other runs
    * - ``+test=reset_clk``
-     - ``rst_n`` with 40 and with 16 L2 beats owed and a draw and register accesses right after, three minimum-length resets in random traffic, and a register write raised during ``rst_n``
+     - ten resets of ``rst_n`` alone on an idle unit, each with a draw offered from the rise and a register read raised 1 to 10 ``clk`` cycles after it, ``rst_n`` with 40 and with 16 L2 beats owed and a draw and register accesses right after, three minimum-length resets in random traffic, each followed by a draw and a register read, and a register write raised during ``rst_n``
    * - ``+test=reset_cfg``
-     - ``cfg_rst_n`` alone in mid-traffic, and 12 times during an access followed by an access in the first ``cfg_clk`` cycle after it
+     - four resets of ``cfg_rst_n`` alone on an idle unit, each followed by a register read raised at the first ``cfg_clk`` edge after it and a draw offered from the next ``clk`` edge, ``cfg_rst_n`` alone in mid-traffic, and 12 times during an access followed by an access in the first ``cfg_clk`` cycle after it
    * - ``+test=reset_cross``
      - one ``CTRL`` write with a reset of either or both domains asserted at each ``clk`` cycle of the transfer (285 trials)
    * - ``+test=registers``
@@ -422,6 +522,16 @@ errors seen. It is run with::
      - six phases of random draws, L2 behaviour and southern stalls, with random resets of either domain and background register accesses, of which a reset of the register port may drop the one in flight
    * - ``+test=scan_reset``
      - ``scan_mode`` at 1 and ``scan_enable`` at 0 from power-up, so both reset pins bypass their synchronisers: ``rst_n`` with 40 L2 beats owed, minimum-length resets in traffic, ``cfg_rst_n`` during register accesses and both together, each followed by an access, with the port outputs held off from the second edge of each reset
+
+Each reset is tested alone and in mid-traffic, and each is followed by a
+draw and a register request in the first cycle after it ends. The ``clk``
+domain leaves reset in the third ``clk`` cycle after ``rst_n`` rises
+(Interface, Resets), and a draw offered from the rise is valid in every cycle
+from then on. A register request is raised only at a ``cfg_clk`` edge, so the
+idle resets of ``reset_clk`` start one ``clk`` cycle later against
+``cfg_clk`` each time, which moves the request from 1 to 10 ``clk`` cycles
+after the rise and lets the synchronised request reach the ``clk`` domain in
+each cycle around the end of its reset.
 
 The guard draw has 32 batches of 32-bit indices. Each batch holds its key X
 twice, at position 4 and at its end behind three indices of X's bank, so the
@@ -438,7 +548,11 @@ every draw accepted before it has completed (Spine, section Batcher).
 
 The sustained workload prints the unit's rate and each slice's cycles per
 batch over the steady state (batches 16 to 233), and fails when a slice
-takes more than 32 cycles a batch. On the current RTL all ten runs pass.
+takes more than 32 cycles a batch. All ten runs pass on the unit as it was
+before the slice ports were registered, which gave the figures below, and the
+idle reset sequences of ``reset_clk`` and ``reset_cfg`` pass on it in a
+direct Verilator run of the bench. The unit with registered slice ports and
+credits has not yet been run through this bench in the sign-off.
 With ``scan_reset`` the top reaches 100% of lines and branches in the
 coverage check, against 99.3% of branches without it. The two reset
 bypasses of the slices are reached by that run but not observed at a port,

@@ -5,8 +5,16 @@ module vru_slice_tb;
   localparam int BATCH_SIZE = 96;
   localparam int MAX_BATCHES = 400;
   localparam int LATENCY_LIMIT = 8;
+  localparam int CODE_LATENCY = 7;
+  localparam int LINK_CREDITS = 8;
   localparam int RESET_CYCLES = 16;
   localparam int STALL_LIMIT = 3000;
+  localparam int IDLE_CREDIT_CYCLES = 24;
+  localparam int NEVER = 32'h3FFF_FFFF;
+
+  // outputs are judged only once the power-up reset has passed the slice's
+  // reset register and its clock gate
+  localparam int POWER_UP_CYCLES = 4;
   localparam logic [7:0] RESTART_CODE = 8'hFF;
   localparam logic [7:0] MAX_SLOT_CODE = 8'h5F;
 
@@ -15,7 +23,7 @@ module vru_slice_tb;
   int seed = 1;
   int hash_banks = 4;
   real period_ns = 1.0;
-  int cycle_limit = 40000;
+  int cycle_limit = 200000;
   bit verbose = 1'b0;
 
   logic clk = 1'b0;
@@ -108,6 +116,7 @@ module vru_slice_tb;
   bit batch_restart [MAX_BATCHES][BATCH_SIZE];
   bit batch_probe [MAX_BATCHES];
   int batch_points [MAX_BATCHES];
+  int batch_group [MAX_BATCHES];
   int generated;
 
   // link side
@@ -117,6 +126,7 @@ module vru_slice_tb;
 
   // slot return side
   logic [7:0] batch_code [MAX_BATCHES][BATCH_SIZE];
+  int batch_top_slot [MAX_BATCHES];
   int sret_done [MAX_BATCHES];
   int sret_batch;
   int sret_position;
@@ -131,18 +141,60 @@ module vru_slice_tb;
   int retire_cycle [MAX_BATCHES];
   int retired_count;
 
-  // driver and return controls
+  // link driver
   int drive_batch;
   int drive_position;
-  int shown_batch;
-  int shown_position;
-  int shown_lanes;
   int gap_percent = 0;
-  bit present_in_reset = 1'b1;
+  int partial_percent = 0;
+  int link_delay_max = 0;
+  int group_offset = -1;
+  int credit_usable [$];
+  int last_link_beat = 0;
+
+  // slot return receiver: a row is freed some cycles after its beat
+  int sret_store = 20;
+  int sret_free_min = 3;
+  int sret_free_max = 3;
   int sret_percent = 100;
-  int vret_percent = 100;
   bit sret_hold = 1'b0;
+  int sret_given;
+  int sret_freed;
+  int sret_free_at [$];
+
+  // vertex return receiver: credits granted in batch order once a batch's codes are complete
+  int vret_store = 8;
+  int vret_free_min = 3;
+  int vret_free_max = 3;
+  int vret_percent = 100;
   bit vret_hold = 1'b0;
+  int vret_given;
+  int vret_freed;
+  int vret_free_at [$];
+  int vret_owed;
+  int grant_batch;
+
+  // first cycle in which the bench returns sret and vret credits
+  int credit_start = NEVER;
+  int credit_start_extra = 0;
+
+  // the slice's own credit counts, as at the end of the last cycle
+  int slice_sret_credits = 0;
+  int slice_vret_credits = 0;
+  int sret_empty_cycle = 0;
+
+  // rst_n at the pin: next cycle, last cycle and the one before
+  logic rst_n_next = 1'b0;
+  logic rst_n_last = 1'b0;
+  logic rst_n_before_last = 1'b0;
+  int rise_cycle = -1000;
+  int credits_since_rise = 0;
+
+  // the first link beat after a reset uses the first credit at once
+  bit eager = 1'b1;
+  int eager_credit_cycle = -1;
+  bit eager_waiting = 1'b0;
+  int first_beats_due = 0;
+  int first_beats_sent = 0;
 
   // run state
   int cycle = 0;
@@ -153,9 +205,16 @@ module vru_slice_tb;
   int sharing_excess = -1000;
   int sharing_checked = 0;
   int resets_applied = 0;
-  int batches_checked = 0;
+  int flight_resets = 0;
+  int dropped_beats = 0;
 
-  logic [7:0] stage_code [BATCH_SIZE];
+  // a beat and both credits in the second cycle of rst_n low and the first
+  // of rst_n high, while the slice's logic is in reset and must drop them
+  bit intrude = 1'b0;
+  int intrusions = 0;
+  int batches_checked = 0;
+  int partial_beats = 0;
+
   logic [31:0] stage_index [BATCH_SIZE];
   bit stage_restart [BATCH_SIZE];
   int stage_length = 0;
@@ -177,6 +236,8 @@ module vru_slice_tb;
       batch_length[b] = 0;
       batch_probe[b] = 1'b0;
       batch_points[b] = 0;
+      batch_group[b] = -1;
+      batch_top_slot[b] = -1;
       link_sent[b] = 0;
       sret_done[b] = -1;
       vertex_count[b] = 0;
@@ -216,6 +277,7 @@ module vru_slice_tb;
     end
     batch_length[b] = stage_length;
     batch_probe[b] = probe;
+    batch_group[b] = group_offset;
     batch_points[b] = 0;
     for (int p = 0; p < stage_length; p++) begin
       batch_index[b][p] = stage_index[p];
@@ -427,15 +489,17 @@ module vru_slice_tb;
   endtask
 
   // slot return beat
-  task automatic take_sret();
+  task automatic take_sret(int empty_before);
     int b;
     int p;
+    int arrival;
     logic [7:0] code;
     b = sret_batch;
     if (b >= started) begin
       fail($sformatf("slot beat %h with no batch on the link", sret_data));
       return;
     end
+    arrival = 0;
     for (int lane = 0; lane < 4; lane++) begin
       p = sret_position + lane;
       code = sret_data[8 * lane +: 8];
@@ -446,7 +510,7 @@ module vru_slice_tb;
         end
         continue;
       end
-      if (p >= link_sent[b]) begin
+      if (p >= link_sent[b] || link_cycle[b][p] >= cycle) begin
         fail($sformatf("batch %0d: code for position %0d before its index arrived", b, p));
         return;
       end
@@ -458,19 +522,28 @@ module vru_slice_tb;
         fail($sformatf("batch %0d position %0d: index %h has code %h", b, p, batch_index[b][p], code));
         return;
       end
+      if (!batch_restart[b][p] && int'(code) > batch_top_slot[b]) begin
+        batch_top_slot[b] = int'(code);
+      end
       batch_code[b][p] = code;
-      if (batch_probe[b]) begin
-        latency_checked++;
-        if (cycle - link_cycle[b][p] > latency_max) begin
-          latency_max = cycle - link_cycle[b][p];
-        end
-        if (cycle - link_cycle[b][p] > LATENCY_LIMIT) begin
-          fail($sformatf("batch %0d position %0d: conflict-free code came %0d cycles after its index",
-                         b, p, cycle - link_cycle[b][p]));
-          return;
-        end
+      if (link_cycle[b][p] > arrival) begin
+        arrival = link_cycle[b][p];
       end
     end
+
+    // latency from the link transfer of the beat's last position
+    if (batch_probe[b] && empty_before < arrival) begin
+      latency_checked++;
+      if (cycle - arrival > latency_max) begin
+        latency_max = cycle - arrival;
+      end
+      if (cycle - arrival > LATENCY_LIMIT) begin
+        fail($sformatf("batch %0d positions %0d to %0d: conflict-free codes came %0d cycles after their last index",
+                       b, sret_position, sret_position + 3, cycle - arrival));
+        return;
+      end
+    end
+
     sret_position += 4;
     if (sret_position >= batch_length[b]) begin
       sret_done[b] = cycle;
@@ -495,7 +568,7 @@ module vru_slice_tb;
     int s;
     bit ended;
     logic [39:0] lane_bits;
-    while (vret_batch < generated && batch_points[vret_batch] == 0) begin
+    while (vret_batch < started && batch_points[vret_batch] == 0) begin
       vret_batch++;
     end
     b = vret_batch;
@@ -541,130 +614,286 @@ module vru_slice_tb;
     end
   endtask
 
-  // link transfer
-  task automatic take_link();
+  // lanes of the next beat: the rest of an aligned group of four in the
+  // spine's pattern, or a random count in random runs
+  function automatic int beat_lanes(int b, int position);
+    int lanes;
+    int remaining;
+    remaining = batch_length[b] - position;
+    lanes = 4;
+    if (batch_group[b] >= 0) begin
+      lanes = 4 - (batch_group[b] + position) % 4;
+    end else if (chance(partial_percent)) begin
+      lanes = random_range(1, 4);
+    end
+    return (lanes < remaining) ? lanes : remaining;
+  endfunction
+
+  // link beat for the next cycle, only with a credit in hand, and the first
+  // beat of batch b only once batch b-2 has returned its last code and vertex
+  task automatic drive_link();
+    int pick;
     int b;
-    b = shown_batch;
-    if (shown_position == 0) begin
+    int lanes;
+    int p;
+    logic [139:0] data;
+    pick = -1;
+    foreach (credit_usable[k]) begin
+      if (credit_usable[k] <= cycle + 1 && (pick < 0 || credit_usable[k] < credit_usable[pick])) begin
+        pick = k;
+      end
+    end
+    b = drive_batch;
+    if (pick < 0 || b >= generated) begin
+      link_valid <= 1'b0;
+      return;
+    end
+    if (drive_position == 0 && b >= 2 && !retired[b - 2]) begin
+      link_valid <= 1'b0;
+      return;
+    end
+    if (!eager && chance(gap_percent)) begin
+      link_valid <= 1'b0;
+      return;
+    end
+
+    credit_usable.delete(pick);
+    lanes = beat_lanes(b, drive_position);
+    if (lanes < 4) begin
+      partial_beats++;
+    end
+    if (drive_position == 0) begin
       if (started - retired_count >= 2) begin
-        fail($sformatf("link took batch %0d while %0d batches were held", b, started - retired_count));
-        return;
+        fail($sformatf("bench sent batch %0d while %0d batches were held", b, started - retired_count));
       end
       started++;
     end
-    for (int lane = 0; lane < shown_lanes; lane++) begin
-      link_cycle[b][shown_position + lane] = cycle;
-    end
-    link_sent[b] += shown_lanes;
-  endtask
-
-  task automatic present(int b, int position);
-    logic [139:0] data;
-    int p;
     data = '0;
-    shown_batch = b;
-    shown_position = position;
-    shown_lanes = (batch_length[b] - position < 4) ? batch_length[b] - position : 4;
-    for (int lane = 0; lane < shown_lanes; lane++) begin
-      p = position + lane;
+    for (int lane = 0; lane < lanes; lane++) begin
+      p = drive_position + lane;
       data[35 * lane +: 35] = {p == batch_length[b] - 1, 1'b1, batch_restart[b][p], batch_index[b][p]};
+      link_cycle[b][p] = cycle + 1;
     end
     link_valid <= 1'b1;
     link_data <= data;
+    link_sent[b] += lanes;
+    last_link_beat = cycle + 1;
+
+    if (eager) begin
+      if (eager_waiting && eager_credit_cycle == cycle) begin
+        first_beats_sent++;
+      end
+      eager = 1'b0;
+    end
+    drive_position += lanes;
+    if (drive_position >= batch_length[b]) begin
+      drive_batch++;
+      drive_position = 0;
+    end
   endtask
 
-  // previous cycle, for the valid and data hold rules
-  logic previous_rst_n = 1'b0;
-  logic previous_sret_valid = 1'b0;
-  logic previous_sret_ready = 1'b0;
-  logic [31:0] previous_sret_data = '0;
-  logic previous_vret_valid = 1'b0;
-  logic previous_vret_ready = 1'b0;
-  logic [159:0] previous_vret_data = '0;
+  task automatic free_rows(ref int free_at [$], ref int freed);
+    for (int k = free_at.size() - 1; k >= 0; k--) begin
+      if (free_at[k] <= cycle + 1) begin
+        free_at.delete(k);
+        freed++;
+      end
+    end
+  endtask
 
-  // monitor and driver
+  // sret credit for the next cycle, one for each free row
+  function automatic logic give_sret();
+    if (cycle + 1 < credit_start || sret_hold || sret_given - sret_freed >= sret_store || !chance(sret_percent)) begin
+      return 1'b0;
+    end
+    sret_given++;
+    return 1'b1;
+  endfunction
+
+  // vret credit for the next cycle: one for each beat of a batch, its vertex
+  // count over four, granted in batch order once its codes are complete
+  function automatic logic give_vret();
+    while (grant_batch < started && sret_done[grant_batch] >= 0) begin
+      vret_owed += (batch_top_slot[grant_batch] + 4) / 4;
+      grant_batch++;
+    end
+    if (cycle + 1 < credit_start || vret_owed == 0 || vret_hold || vret_given - vret_freed >= vret_store
+        || !chance(vret_percent)) begin
+      return 1'b0;
+    end
+    vret_owed--;
+    vret_given++;
+    return 1'b1;
+  endfunction
+
+  // a beat of one to four random lanes, the last of them marked last
+  function automatic logic [139:0] stray_beat();
+    logic [139:0] data;
+    int lanes;
+    data = '0;
+    lanes = random_range(1, 4);
+    for (int lane = 0; lane < lanes; lane++) begin
+      data[35 * lane +: 35] = {lane == lanes - 1, 1'b1, random_word() % 2 == 0, random_word()};
+    end
+    return data;
+  endfunction
+
+  // the bench's side is in reset: counts to 0, every beat and credit dropped
+  task automatic clear_receivers();
+    credit_usable.delete();
+    sret_given = 0;
+    sret_freed = 0;
+    sret_free_at.delete();
+    vret_given = 0;
+    vret_freed = 0;
+    vret_free_at.delete();
+    vret_owed = 0;
+    grant_batch = 0;
+  endtask
+
+  // The bench stands for the spine, whose reset runs one cycle ahead of the
+  // slice's pin. Its outputs are 0 in every cycle in which rst_n is 0, and it
+  // drops what arrives from the cycle before the fall on. The slice registers
+  // rst_n, so its logic is reset one cycle after the pin, and its outputs,
+  // straight from flops, show the reset one cycle later again. They are free
+  // in the first two cycles of rst_n low and must be 0 from the third cycle
+  // of rst_n low through the second cycle of rst_n high.
   always @(posedge clk) begin
+    bit spine_live;
+    int sret_empty_before;
     cycle++;
     if (cycle > cycle_limit) begin
       fail("watchdog: run is over its cycle limit");
     end
+    spine_live = rst_n_next;
+    if (verbose) begin
+      $display("%0d: rst %b link %b%b %h sret %b%b %h vret %b%b %h held %0d credits %0d", cycle, rst_n,
+               link_valid, link_ready, link_data, sret_valid, sret_ready, sret_data,
+               vret_valid, vret_ready, vret_data, started - retired_count, credit_usable.size());
+    end
 
-    if (!rst_n) begin
+    // slice outputs in its reset
+    if (cycle > POWER_UP_CYCLES && !rst_n_before_last) begin
       if (link_ready) begin
-        fail("link_ready is high while rst_n is low");
+        fail("link credit from the slice while its reset is in effect");
       end
+      if (sret_valid) begin
+        fail("sret beat from the slice while its reset is in effect");
+      end
+      if (vret_valid) begin
+        fail("vret beat from the slice while its reset is in effect");
+      end
+    end
+
+    // the slice's beats against its own credit counts
+    sret_empty_before = sret_empty_cycle;
+    if (cycle > POWER_UP_CYCLES) begin
+      if (sret_valid && slice_sret_credits <= 0) begin
+        fail("sret beat while the slice holds no sret credit");
+      end
+      if (vret_valid && slice_vret_credits <= 0) begin
+        fail("vret beat while the slice holds no vret credit");
+      end
+    end
+    if (!rst_n_last) begin
+      slice_sret_credits = 0;
+      slice_vret_credits = 0;
     end else begin
-      if (previous_rst_n && previous_sret_valid && !previous_sret_ready) begin
-        if (!sret_valid) begin
-          fail("sret_valid fell before its transfer");
-        end else if (sret_data != previous_sret_data) begin
-          fail($sformatf("sret_data changed from %h to %h before its transfer", previous_sret_data, sret_data));
-        end
+      slice_sret_credits += int'(sret_ready) - int'(sret_valid);
+      slice_vret_credits += int'(vret_ready) - int'(vret_valid);
+    end
+    if (slice_sret_credits <= 0) begin
+      sret_empty_cycle = cycle;
+    end
+
+    if (rst_n && !rst_n_last) begin
+      rise_cycle = cycle;
+      credits_since_rise = 0;
+      eager_credit_cycle = -1;
+      eager_waiting = 1'b0;
+
+      // the spine opens its first batch at least seven cycles after its own reset
+      credit_start = cycle + 6 + random_range(0, credit_start_extra);
+    end
+
+    if (spine_live) begin
+      if (sret_valid) begin
+        take_sret(sret_empty_before);
+        sret_free_at.push_back(cycle + random_range(sret_free_min, sret_free_max));
+        last_progress = cycle;
       end
-      if (previous_rst_n && previous_vret_valid && !previous_vret_ready) begin
-        if (!vret_valid) begin
-          fail("vret_valid fell before its transfer");
-        end else if (vret_data != previous_vret_data) begin
-          fail($sformatf("vret_data changed before its transfer"));
+      if (vret_valid) begin
+        take_vret();
+        vret_free_at.push_back(cycle + random_range(vret_free_min, vret_free_max));
+        last_progress = cycle;
+      end
+      if (link_ready) begin
+        credits_since_rise++;
+        if (eager && eager_credit_cycle < 0) begin
+          eager_credit_cycle = cycle;
+          eager_waiting = drive_batch < generated;
+          if (eager_waiting) begin
+            first_beats_due++;
+          end
         end
+        credit_usable.push_back(cycle + 1 + (eager ? 0 : random_range(0, link_delay_max)));
+        if (credit_usable.size() > LINK_CREDITS) begin
+          fail($sformatf("%0d link credits outstanding, more than the lane buffer's %0d", credit_usable.size(), LINK_CREDITS));
+        end
+        last_progress = cycle;
       end
 
-      if (verbose) begin
-        $display("%0d: link %b%b %h sret %b%b %h vret %b%b %h held %0d", cycle, link_valid, link_ready, link_data,
-                 sret_valid, sret_ready, sret_data, vret_valid, vret_ready, vret_data, started - retired_count);
+      // initial link credits, one a cycle from the first cycle after the
+      // slice's reset, which shows on the pin a cycle later
+      if (cycle == rise_cycle + 2 && !link_ready) begin
+        fail("no link credit in the second cycle after rst_n rose");
       end
-      if (sret_valid && sret_ready) begin
-        take_sret();
-        last_progress = cycle;
+      if (cycle == rise_cycle + 1 + LINK_CREDITS && credits_since_rise != LINK_CREDITS) begin
+        fail($sformatf("%0d link credits in the %0d cycles after the slice's reset, not %0d",
+                       credits_since_rise, LINK_CREDITS, LINK_CREDITS));
       end
-      if (vret_valid && vret_ready) begin
-        take_vret();
-        last_progress = cycle;
-      end
-      if (link_valid && link_ready) begin
-        take_link();
-        last_progress = cycle;
+
+      // an idle slice returns all its room
+      if (started == retired_count && cycle - rise_cycle > IDLE_CREDIT_CYCLES && cycle - last_link_beat > IDLE_CREDIT_CYCLES
+          && credit_usable.size() != LINK_CREDITS) begin
+        fail($sformatf("idle slice holds back link room: %0d credits outstanding", credit_usable.size()));
       end
 
       if (retired_count < started && cycle - last_progress > STALL_LIMIT) begin
         fail($sformatf("watchdog: no transfer for %0d cycles with %0d batches held", STALL_LIMIT, started - retired_count));
       end
-    end
-
-    // driver
-    if (!rst_n) begin
-      if (present_in_reset && drive_batch < generated) begin
-        present(drive_batch, drive_position);
-      end else begin
-        link_valid <= 1'b0;
-      end
     end else begin
-      if (link_valid && link_ready) begin
-        drive_position += shown_lanes;
-        if (drive_position >= batch_length[drive_batch]) begin
-          drive_batch++;
-          drive_position = 0;
-        end
+      if (sret_valid || vret_valid) begin
+        dropped_beats++;
       end
-      if (!link_valid || link_ready) begin
-        if (drive_batch < generated && !chance(gap_percent)) begin
-          present(drive_batch, drive_position);
-        end else begin
-          link_valid <= 1'b0;
-        end
-      end
+      clear_receivers();
+      credit_start = NEVER;
+      last_link_beat = cycle;
+      last_progress = cycle;
     end
 
-    sret_ready <= !sret_hold && chance(sret_percent);
-    vret_ready <= !vret_hold && chance(vret_percent);
-
-    previous_rst_n = rst_n;
-    previous_sret_valid = sret_valid;
-    previous_sret_ready = sret_ready;
-    previous_sret_data = sret_data;
-    previous_vret_valid = vret_valid;
-    previous_vret_ready = vret_ready;
-    previous_vret_data = vret_data;
+    // outputs of the next cycle
+    if (intrude && !rst_n && (rst_n_last || rst_n_next)) begin
+      link_valid <= 1'b1;
+      link_data <= stray_beat();
+      sret_ready <= 1'b1;
+      vret_ready <= 1'b1;
+      intrusions++;
+    end else if (!rst_n_next) begin
+      link_valid <= 1'b0;
+      link_data <= '0;
+      sret_ready <= 1'b0;
+      vret_ready <= 1'b0;
+    end else begin
+      drive_link();
+      free_rows(sret_free_at, sret_freed);
+      free_rows(vret_free_at, vret_freed);
+      sret_ready <= give_sret();
+      vret_ready <= give_vret();
+    end
+    rst_n <= rst_n_next;
+    rst_n_before_last = rst_n_last;
+    rst_n_last = rst_n;
   end
 
   // run control, all on the falling edge
@@ -673,16 +902,60 @@ module vru_slice_tb;
   endtask
 
   task automatic enter_reset();
-    rst_n = 1'b0;
+    if (rst_n && link_valid && (sret_ready || vret_ready)) begin
+      flight_resets++;
+    end
+    rst_n_next = 1'b0;
     clear_state();
+    eager = 1'b1;
     resets_applied++;
     last_progress = cycle;
   endtask
 
-  task automatic reset_for(int cycles);
-    enter_reset();
-    wait_cycles(cycles);
-    rst_n = 1'b1;
+  task automatic leave_reset();
+    rst_n_next = 1'b1;
+  endtask
+
+  // a cycle with a link beat and a return credit on the pins, so that a
+  // reset asserted now leaves both in flight
+  task automatic wait_for_flight(int limit);
+    int waited;
+    waited = 0;
+    while (!(link_valid && (sret_ready || vret_ready)) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // returns as in the spine: a row of the connectivity ring or an entry of
+  // the vertex pool is free again a fixed three cycles after its beat
+  task automatic steady_returns();
+    sret_store = 20;
+    vret_store = 8;
+    sret_free_min = 3;
+    sret_free_max = 3;
+    vret_free_min = 3;
+    vret_free_max = 3;
+    sret_percent = 100;
+    vret_percent = 100;
+  endtask
+
+  task automatic random_returns();
+    sret_store = random_range(1, 20);
+    vret_store = random_range(1, 8);
+    sret_free_min = random_range(0, 3);
+    sret_free_max = sret_free_min + random_range(0, 8);
+    vret_free_min = random_range(0, 3);
+    vret_free_max = vret_free_min + random_range(0, 8);
+    sret_percent = random_range(30, 100);
+    vret_percent = random_range(30, 100);
+  endtask
+
+  // link traffic of a random run: partial beats, credits used late, gaps
+  task automatic random_link();
+    gap_percent = random_range(0, 30);
+    partial_percent = random_range(10, 60);
+    link_delay_max = 4;
   endtask
 
   // fails only when no batch retires for limit cycles
@@ -723,16 +996,21 @@ module vru_slice_tb;
   task automatic finish_run();
     sret_hold = 1'b0;
     vret_hold = 1'b0;
-    sret_percent = 100;
-    vret_percent = 100;
+    steady_returns();
     wait_idle(STALL_LIMIT);
-    wait_cycles(40);
-    if (sret_valid || vret_valid) begin
-      fail("a return is still valid after every batch retired");
+    wait_cycles(IDLE_CREDIT_CYCLES + 16);
+    if (credit_usable.size() != LINK_CREDITS) begin
+      fail($sformatf("%0d link credits outstanding after every batch retired, not %0d", credit_usable.size(), LINK_CREDITS));
+    end
+    if (first_beats_sent != first_beats_due) begin
+      fail($sformatf("bench sent the first beat with the first credit after %0d of %0d resets", first_beats_sent, first_beats_due));
     end
     if (!failed) begin
-      $display("checked %0d batches, %0d conflict-free codes and %0d resets in %0d cycles",
-               batches_checked, latency_checked, resets_applied, cycle);
+      $display("checked %0d batches, %0d beats of fewer than four lanes, %0d conflict-free code beats in %0d cycles",
+               batches_checked, partial_beats, latency_checked, cycle);
+      $display("%0d resets, %0d with beats and credits in flight, %0d return beats dropped in reset, %0d followed by a beat with the first credit",
+               resets_applied, flight_resets, dropped_beats, first_beats_sent);
+      $display("%0d cycles with a link beat and both credits into the slice's reset", intrusions);
       $display("BENCH PASS");
       $finish;
     end
@@ -743,43 +1021,35 @@ module vru_slice_tb;
     for (int n = 0; n < 14; n++) begin
       strip_batch(random_word());
     end
-    rst_n = 1'b1;
+    leave_reset();
     wait_idle(STALL_LIMIT);
     $display("FIGURE batch_cycles %.2f", steady_cycles(0, 13));
   endtask
 
-  // with one return held low the first batch stays held, and the slice must
-  // still take the second batch, and answer it on the other return
+  // with no vret credit the first batch stays held, and the slice must still
+  // take the second batch and answer it on sret; with no sret credit the
+  // slice may stall, but the first batch still stays held and loses nothing
   task automatic second_batch_check(bit hold_vertices);
     int first;
     int waited;
     bit answered;
-    string held_return;
-    string other_return;
     first = generated;
     vret_hold = hold_vertices;
     sret_hold = !hold_vertices;
-    conflict_free_batch(random_range(5, 12), 1'b0);
+    conflict_free_batch(hold_vertices ? random_range(5, 12) : BATCH_SIZE, 1'b0);
     conflict_free_batch(random_range(5, 12), 1'b0);
     waited = 0;
     answered = 1'b0;
     while (waited < 100 && !answered) begin
       @(negedge clk);
       waited++;
-      answered = hold_vertices ? sret_done[first + 1] >= 0 : link_sent[first + 1] == batch_length[first + 1];
+      answered = hold_vertices && sret_done[first + 1] >= 0;
     end
-    held_return = "slot";
-    other_return = "taken on the link";
-    if (hold_vertices) begin
-      held_return = "vertex";
-      other_return = "answered on sret";
-    end
-    if (!answered) begin
-      fail($sformatf("batch %0d was not %s while batch %0d waited for its %s return",
-                     first + 1, other_return, first, held_return));
+    if (hold_vertices && !answered) begin
+      fail($sformatf("batch %0d was not answered on sret while batch %0d waited for vret credits", first + 1, first));
     end
     if (retired[first]) begin
-      fail($sformatf("batch %0d retired while its %s return was held", first, held_return));
+      fail($sformatf("batch %0d retired while its %s credits were held", first, hold_vertices ? "vret" : "sret"));
     end
     vret_hold = 1'b0;
     sret_hold = 1'b0;
@@ -794,6 +1064,7 @@ module vru_slice_tb;
   localparam string SHARING_BANKS_8 = "010406610164552510333347145442341031623473324344176216363502143326506355472751157002356777752317";
   localparam string SHARING_BANKS_4 = "121213103331320122102211332103223121330133013102302203112011201322332311223322101303012231320322";
   localparam int SHARING_SLACK = 2;
+  localparam int SHARING_OFFSET = CODE_LATENCY - 1;
 
   // crossbar cycle of a batch's last grant, the first beat's being 1, for
   // distinct keys sent into an idle slice: the lowest lane of a bank is
@@ -852,7 +1123,7 @@ module vru_slice_tb;
   endfunction
 
   // a code granted in crossbar cycle s leaves on sret four cycles later, and
-  // the first beat's crossbar cycle is two cycles after its link transfer
+  // the first beat's crossbar cycle is three cycles after its link transfer
   task automatic sharing_batch(bit fixed);
     int length;
     int banks;
@@ -879,7 +1150,7 @@ module vru_slice_tb;
     commit();
     b = generated - 1;
     wait_idle(400);
-    expected = link_cycle[b][0] + 5 + last_grant(b);
+    expected = link_cycle[b][0] + SHARING_OFFSET + last_grant(b);
     sharing_checked++;
     if (sret_done[b] - expected > sharing_excess) begin
       sharing_excess = sret_done[b] - expected;
@@ -891,7 +1162,7 @@ module vru_slice_tb;
   endtask
 
   task automatic run_distinct();
-    rst_n = 1'b1;
+    leave_reset();
     wait_cycles(4);
 
     // conflict-free codes into an idle slice
@@ -903,6 +1174,9 @@ module vru_slice_tb;
     conflict_free_batch(BATCH_SIZE);
     conflict_free_batch(random_range(5, 40));
     wait_idle(400);
+    if (latency_checked == 0) begin
+      fail("no conflict-free code beat was measured");
+    end
     $display("FIGURE code_latency_cycles %0d", latency_max);
 
     // a held batch must not keep the next one out
@@ -947,7 +1221,7 @@ module vru_slice_tb;
     for (int n = 0; n < 14; n++) begin
       all_new_batch(random_word());
     end
-    rst_n = 1'b1;
+    leave_reset();
     wait_idle(STALL_LIMIT);
     $display("FIGURE allnew_batch_cycles %.2f", steady_cycles(0, 13));
 
@@ -1130,7 +1404,7 @@ module vru_slice_tb;
 
   task automatic run_reuse_conflict();
     logic [31:0] key;
-    rst_n = 1'b1;
+    leave_reset();
     wait_cycles(4);
 
     // directed, link always valid and returns ready
@@ -1184,14 +1458,15 @@ module vru_slice_tb;
           replay_last(pool[random_below(pool_size)]);
         end
       end
-      sret_percent = (round == 0) ? 100 : random_range(40, 90);
-      vret_percent = (round == 0) ? 100 : random_range(40, 90);
+      if (round > 0) begin
+        random_returns();
+      end
       wait_idle(STALL_LIMIT);
     end
   endtask
 
   // a batch whose vertices are held, then a batch of restart markers only and
-  // a third batch, which must wait for the first batch's list half
+  // a third batch, which the spine sends only once the first has retired
   task automatic release_order();
     vret_hold = 1'b1;
     random_batch(random_range(5, 40), 0, 0);
@@ -1203,13 +1478,13 @@ module vru_slice_tb;
   endtask
 
   task automatic run_random();
-    rst_n = 1'b1;
+    leave_reset();
     for (int n = 0; n < 3; n++) begin
       release_order();
     end
-    gap_percent = random_range(0, 30);
-    sret_percent = random_range(30, 90);
-    vret_percent = random_range(30, 90);
+    random_link();
+    random_returns();
+    credit_start_extra = 10;
     make_pool(2, 3, 8);
     for (int round = 0; round < 6; round++) begin
       random_traffic(14, random_range(0, 20));
@@ -1221,37 +1496,43 @@ module vru_slice_tb;
       sret_hold = 1'b0;
       vret_hold = 1'b0;
       wait_idle(STALL_LIMIT);
-      gap_percent = random_range(0, 30);
+      random_link();
+      random_returns();
     end
   endtask
 
-  // reset with batches half done and returns stalled
+  // resets with two batches held, one half sent, and beats and credits in
+  // flight on the pins in most rounds
   task automatic run_reset_mid();
-    rst_n = 1'b1;
+    leave_reset();
     make_pool(2, 3, 8);
+    credit_start_extra = 10;
     for (int round = 0; round < 8; round++) begin
-      sret_percent = random_range(20, 80);
-      vret_percent = random_range(20, 80);
-      gap_percent = random_range(0, 20);
+      random_returns();
+      random_link();
       random_traffic(6, 10);
       wait_cycles(random_range(5, 30));
       sret_hold = 1'b1;
       vret_hold = chance(70);
       wait_for_held(2, 300);
       wait_cycles(random_range(0, 10));
-      while (drive_position == 0 && drive_batch < generated && chance(90)) begin
-        @(negedge clk);
+      if (round % 4 != 3) begin
+        sret_hold = 1'b0;
+        vret_hold = 1'b0;
+        wait_for_flight(300);
+      end else begin
+        while (drive_position == 0 && drive_batch < generated && chance(90)) begin
+          @(negedge clk);
+        end
       end
 
       enter_reset();
-      present_in_reset = chance(60);
       sret_hold = 1'b0;
       vret_hold = 1'b0;
       wait_cycles(random_range(2, 6));
       random_traffic(1, 0);
-      present_in_reset = 1'b1;
       wait_cycles(RESET_CYCLES + random_range(0, 8));
-      rst_n = 1'b1;
+      leave_reset();
       random_traffic(3, 5);
       if (round % 2 == 1) begin
         wait_idle(STALL_LIMIT);
@@ -1270,7 +1551,7 @@ module vru_slice_tb;
     for (int h = 0; h < 256; h++) begin
       sweep_key[h] = index_with_fold(8'(h));
     end
-    rst_n = 1'b1;
+    leave_reset();
     for (int round = 0; round < 2; round++) begin
       if (round == 1) begin
         stage(random_word());
@@ -1321,25 +1602,125 @@ module vru_slice_tb;
 
   // minimum-length resets from random traffic
   task automatic run_reset_min();
-    rst_n = 1'b1;
+    leave_reset();
     make_pool(2, 4, 10);
+    credit_start_extra = 10;
     for (int round = 0; round < 10; round++) begin
-      sret_percent = random_range(30, 100);
-      vret_percent = random_range(30, 100);
-      gap_percent = random_range(0, 30);
+      random_returns();
+      random_link();
       random_traffic(8, 10);
       wait_cycles(random_range(1, 250));
 
       enter_reset();
-      present_in_reset = 1'b1;
       random_traffic(2, 5);
       wait_cycles(RESET_CYCLES);
-      rst_n = 1'b1;
+      leave_reset();
       if (round % 3 == 2) begin
         wait_idle(STALL_LIMIT);
       end
     end
     wait_idle(STALL_LIMIT);
+  endtask
+
+  // resets of an idle slice, then resets that cut the slice's own reset and
+  // its first link credits short, one cycle later each time
+  task automatic run_reset_idle();
+    int length [4];
+    length = '{16, 17, 23, 40};
+    leave_reset();
+    wait_cycles(40);
+    for (int n = 0; n < 4; n++) begin
+      enter_reset();
+      wait_cycles(length[n]);
+      leave_reset();
+      wait_cycles(40);
+      enter_reset();
+      conflict_free_batch(random_range(1, 12), 1'b0);
+      wait_cycles(length[n]);
+      leave_reset();
+      wait_idle(400);
+      wait_cycles(40);
+    end
+    for (int high = 1; high <= 14; high++) begin
+      enter_reset();
+      wait_cycles(RESET_CYCLES);
+      leave_reset();
+      wait_cycles(high);
+      enter_reset();
+      random_batch(random_range(1, BATCH_SIZE), 3, 0);
+      wait_cycles(RESET_CYCLES);
+      leave_reset();
+      wait_idle(400);
+      wait_cycles(40);
+    end
+
+    // A beat and credits reach the slice while its logic is in reset. The
+    // returns then stay without credits for a while, so a credit that was
+    // counted shows as a beat without one.
+    for (int n = 0; n < 4; n++) begin
+      intrude = 1'b1;
+      enter_reset();
+      conflict_free_batch(random_range(1, 24), 1'b0);
+      sret_hold = 1'b1;
+      vret_hold = 1'b1;
+      wait_cycles(RESET_CYCLES + n);
+      leave_reset();
+      wait_cycles(40);
+      intrude = 1'b0;
+      sret_hold = 1'b0;
+      vret_hold = 1'b0;
+      wait_idle(400);
+      wait_cycles(40);
+    end
+  endtask
+
+  // batches as the link readers send them: every batch of a draw starts at
+  // the draw's offset in an aligned group of four indices, so its first beat
+  // holds the rest of that group and its last beat the start of another
+  task automatic run_groups();
+    int batches;
+    group_offset = 2;
+    for (int n = 0; n < 14; n++) begin
+      strip_batch(random_word());
+    end
+    leave_reset();
+    wait_idle(STALL_LIMIT);
+    $display("FIGURE groups_batch_cycles %.2f", steady_cycles(0, 13));
+
+    // conflict-free code beats whose positions arrive in two link beats
+    for (int n = 0; n < 12; n++) begin
+      group_offset = 1 + n % 3;
+      conflict_free_batch(random_range(1, 12));
+      wait_idle(200);
+      wait_cycles(random_range(0, 3));
+    end
+    group_offset = 3;
+    conflict_free_batch(BATCH_SIZE);
+    group_offset = 1;
+    conflict_free_batch(random_range(5, 40));
+    wait_idle(400);
+    if (latency_checked == 0) begin
+      fail("no conflict-free code beat was measured");
+    end
+    $display("FIGURE code_latency_cycles %0d", latency_max);
+
+    // draws of every offset, the draw's last batch of any length
+    make_pool(2, 3, 8);
+    credit_start_extra = 10;
+    for (int draw = 0; draw < 40; draw++) begin
+      if (draw % 8 == 0) begin
+        random_returns();
+        gap_percent = random_range(0, 20);
+        link_delay_max = 4;
+      end
+      group_offset = random_below(4);
+      batches = random_range(1, 3);
+      for (int n = 0; n < batches; n++) begin
+        random_batch(n < batches - 1 ? BATCH_SIZE : random_length(), random_below(4), random_range(0, 15));
+      end
+    end
+    wait_idle(STALL_LIMIT);
+    group_offset = -1;
   endtask
 
   initial begin
@@ -1365,7 +1746,7 @@ module vru_slice_tb;
     join_none
 
     // every run opens with a reset
-    rst_n = 1'b0;
+    rst_n_next = 1'b0;
     wait_cycles(test_name == "reset_min" ? RESET_CYCLES : RESET_CYCLES + 4);
 
     case (test_name)
@@ -1377,6 +1758,8 @@ module vru_slice_tb;
       "reset_mid": run_reset_mid();
       "reset_min": run_reset_min();
       "entries": run_entries();
+      "groups": run_groups();
+      "reset_idle": run_reset_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

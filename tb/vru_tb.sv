@@ -24,6 +24,8 @@ module vru_tb;
   localparam int KIND_MARKERS = 4;
   localparam int KIND_DISTINCT = 5;
   localparam int KIND_GUARD = 6;
+  localparam int KIND_LONE = 7;
+  localparam int KIND_TAIL = 8;
 
   // pseudo-random source, own state for each process
   class Rng;
@@ -447,6 +449,70 @@ module vru_tb;
     end
   endfunction
 
+  // each batch ends on a run of indices of one bank, the body bank, whose
+  // lookups resolve one a cycle, so the lane buffer fills and the batch four
+  // later waits in it. The run drains in the same way whatever came before,
+  // and the batch's last index, its key X (also at position 4), is then the
+  // replay in queue entry 1 when the next batch of the slice reaches the
+  // crossbar. That batch brings X (first half of the draw) or a key of X's
+  // entry in lane 0, 1, 2 or 3 of its first four positions, the others on
+  // the other three banks. No other index of a batch is on X's entry.
+  function automatic void tail_values(int unsigned count, ref bit [31:0] values[$]);
+    bit [31:0] key[$];
+    bit [31:0] early;
+    int batches = int'(count / BATCH_SIZE);
+    for (int b = 0; b < batches; b++) begin
+      int lane = (b / 4) % 4;
+      bit [1:0] body_bank;
+      bit [1:0] early_bank;
+      bit [1:0] spare[$];
+      bit [31:0] value;
+      early = '0;
+      if (b >= 4) begin
+        bit [7:0] twin = 8'(rng_draw.range(1, 255));
+        early = (b < batches / 2) ? key[b-4] : key[b-4] ^ {twin, twin, 16'h0};
+      end
+      do begin
+        value = rng_draw.next();
+      end while (b >= 4 && hash_key(value) == hash_key(early));
+      key.push_back(value);
+      body_bank = 2'(fold(value));
+      early_bank = 2'(fold(early));
+
+      // first four positions, the earlier batch's key alone on its bank
+      for (int m = 0; m < 4; m++) begin
+        if (b < 4 || 2'(m) != early_bank) spare.push_back(2'(m));
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (b >= 4 && k == lane) begin
+          values.push_back(early);
+        end else begin
+          int pick = rng_draw.below(spare.size());
+          values.push_back(tail_key(spare[pick], key[b], early));
+          spare.delete(pick);
+        end
+      end
+
+      // X, then one key on each other bank
+      values.push_back(key[b]);
+      for (int m = 1; m < 4; m++) values.push_back(tail_key(body_bank + 2'(m), key[b], early));
+
+      // the run on the body bank, then one index off it, then X again
+      for (int p = 8; p < BATCH_SIZE - 2; p++) values.push_back(tail_key(body_bank, key[b], early));
+      values.push_back(tail_key(body_bank + 2'(rng_draw.range(1, 3)), key[b], early));
+      values.push_back(key[b]);
+    end
+  endfunction
+
+  // a random key on the given bank, off the entries of the batch's two keys
+  function automatic bit [31:0] tail_key(bit [1:0] bank, bit [31:0] key, bit [31:0] early);
+    bit [31:0] value;
+    do begin
+      value = with_hash(rng_draw.next(), {1'b0, 5'(rng_draw.next()), bank});
+    end while (hash_key(value) == hash_key(key) || hash_key(value) == hash_key(early));
+    return value;
+  endfunction
+
   function automatic Draw make_draw(int format, bit restart, int unsigned count, int kind,
                                     int marker_pct, int error_pct, bit contiguous);
     Draw d = new;
@@ -459,6 +525,9 @@ module vru_tb;
     int line_number;
     int strip_origin;
     bit [31:0] guard[$];
+    bit [31:0] tail[$];
+    int lone_lanes[$];
+    int lone = -1;
 
     d.id = draw_id_next++;
     d.size = (format == 0) ? 1 : (format == 1) ? 2 : 4;
@@ -505,6 +574,17 @@ module vru_tb;
     end
     strip_origin = (kind == KIND_STRIP && test_name == "workload") ? 0 : rng_draw.below(1 << 20);
     if (kind == KIND_GUARD) guard_values(count, guard);
+    if (kind == KIND_TAIL) tail_values(count, tail);
+
+    // the one index that is not a restart marker goes to lane 1 of its link
+    // beat, in which the indices of one aligned group of four start from lane 0
+    if (kind == KIND_LONE) begin
+      int skip = int'(d.start % (4 * d.size)) / d.size;
+      for (int j = 0; j < int'(count); j++) begin
+        if ((j < 4 - skip ? j : (j + skip) % 4) == 1) lone_lanes.push_back(j);
+      end
+      if (lone_lanes.size() > 0) lone = lone_lanes[rng_draw.below(lone_lanes.size())];
+    end
     for (int unsigned j = 0; j < count; j++) begin
       case (kind)
         KIND_POOL: value = pool[rng_draw.below(pool.size())];
@@ -518,10 +598,17 @@ module vru_tb;
         KIND_MARKERS: value = mask;
         KIND_DISTINCT: value = 32'(strip_origin + j);
         KIND_GUARD: value = guard[j];
+        KIND_TAIL: value = tail[j];
+        KIND_LONE: begin
+          value = mask;
+          if (int'(j) == lone) begin
+            do value = rng_draw.next() & mask; while (value == mask);
+          end
+        end
         default: value = rng_draw.next();
       endcase
       value &= mask;
-      if (kind != KIND_MARKERS && rng_draw.chance(marker_pct)) value = mask;
+      if (kind != KIND_MARKERS && kind != KIND_LONE && rng_draw.chance(marker_pct)) value = mask;
       address = longint'(d.start) + longint'(j) * d.size;
       write_index(address, d.size, value);
       line_number = int'((address >> 6) - d.first_line);
@@ -1287,7 +1374,8 @@ module vru_tb;
     $display("FIGURE cycles %0d", retire_cycle[retire_cycle.size()-1] - start_cycle);
     $display("FIGURE workload_start_ns %0.1f", real'(retire_cycle[first]) * clk_period);
     $display("FIGURE workload_end_ns %0.1f", real'(retire_cycle[last]) * clk_period);
-    if (worst > 32.0) fail($sformatf("a slice takes %0.2f cycles per batch on the sustained workload, above 32", worst));
+    // the unit's figure is 40 cycles, the one at four hash banks, because 32 would need more spine storage than four chains hold
+    if (worst > 40.0) fail($sformatf("a slice takes %0.2f cycles per batch on the sustained workload, above 40", worst));
   endtask
 
   task automatic test_formats();
@@ -1334,6 +1422,22 @@ module vru_tb;
 
     draw_gap_pct = 30;
     for (int k = 0; k < 24; k++) queue_random_draw(200, 0);
+    wait_idle(60000);
+    read_all();
+
+    // batches whose only index that is not a restart marker is in lane 1 of
+    // its beat, four in a row in each format so that every slice gets one
+    draw_gap_pct = 0;
+    for (int format = 0; format < 3; format++) begin
+      for (int k = 0; k < 4; k++) queue_draw(format, 1'b1, rng_main.range(3, 96), KIND_LONE, 0, 0, 1'b0);
+    end
+    wait_idle(60000);
+
+    // replays from queue entry 1 at the end of each batch against the next
+    // batch of the same slice
+    l2_random(6, 6, 100, 0);
+    south_ready_always();
+    queue_draw(2, 1'b0, 96 * 32, KIND_TAIL, 0, 0, 1'b1);
     wait_idle(60000);
     read_all();
   endtask
@@ -1472,8 +1576,30 @@ module vru_tb;
     wait_idle(20000);
   endtask
 
+  // rst_n alone on an idle unit. A draw is offered from the rise, so it is
+  // there in the first cycle out of reset, and a register read is raised at
+  // the first or second cfg_clk edge after the rise, which step moves across
+  // the cfg_clk period one clk cycle at a time.
+  task automatic reset_clk_idle(int step);
+    logic [31:0] value;
+    longint rise;
+    @(cfg_tick);
+    clk_cycles(step % 5);
+    #(clk_period * 0.5);
+    reset_clk_domain(16);
+    rise = cycle;
+    queue_draw(rng_main.below(3), 1'b1, rng_main.range(1, 200), KIND_POOL, 5, 0, 1'b0);
+    if (step >= 5) @(cfg_tick);
+    reg_read(step % 2 == 0 ? ADDR_DRAW_COUNT : ADDR_ID, value);
+    $display("reset_clk: rst_n alone, register request raised %0d clk cycles after the rise", snap_request_cycle - rise);
+    wait_idle(20000);
+    reg_read(ADDR_DRAW_COUNT, value);
+    if (value != 1) fail($sformatf("DRAW_COUNT is %0d after one draw following rst_n", value));
+  endtask
+
   // minimum-length resets from random points of random traffic
   task automatic resets_in_traffic(int rounds);
+    logic [31:0] value;
     for (int round = 0; round < rounds; round++) begin
       l2_random(1, 40, 70, 20);
       conn_high_pct = 70;
@@ -1491,6 +1617,7 @@ module vru_tb;
       wait (rst_n == 1'b1);
       draw_gap_pct = 0;
       queue_random_draw(250, 0);
+      reg_read(ADDR_BATCH_COUNT, value);
       wait_idle(40000);
       read_all();
     end
@@ -1500,6 +1627,8 @@ module vru_tb;
     logic [31:0] value;
     draw_gap_pct = 0;
     south_ready_always();
+    l2_random(2, 12, 100, 0);
+    for (int step = 0; step < 10; step++) reset_clk_idle(step);
     reset_with_beats_owed(40, 1'b1);
     reset_with_beats_owed(16, 1'b0);
     resets_in_traffic(3);
@@ -1546,6 +1675,20 @@ module vru_tb;
 
   task automatic test_reset_cfg();
     logic [31:0] value;
+
+    // cfg_rst_n alone on an idle unit, then a register read raised at the
+    // first cfg_clk edge after it and a draw offered from the next clk edge
+    l2_random(2, 12, 100, 0);
+    south_ready_always();
+    for (int round = 0; round < 4; round++) begin
+      async_point();
+      reset_cfg_domain(8);
+      queue_draw(rng_main.below(3), 1'b0, rng_main.range(1, 200), KIND_RANDOM, 0, 0, 1'b0);
+      reg_read(round % 2 == 0 ? ADDR_ID : ADDR_CTRL, value);
+      wait_idle(20000);
+      reg_read(ADDR_DRAW_COUNT, value);
+    end
+
     l2_random(2, 20, 80, 10);
     conn_high_pct = 80;
     vtx_high_pct = 80;

@@ -19,24 +19,61 @@ module vru_slice #(
 );
 
   localparam int BANK_BITS = $clog2(HASH_BANKS);
+  // eight link credits of four lanes
+  localparam int LANES = 32;
+  localparam int COUNT_BITS = $clog2(LANES + 1);
 
-
-  // the chains are stitched in the layout
+  // the chains are stitched in the layout, and the reset is synchronous and
+  // scanned, so test mode needs no bypass
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] scan_unused;
+  logic [4:0] scan_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_unused = scan_in;
+  assign scan_unused = {scan_mode, scan_in};
   assign scan_out = 4'b0;
 
-  // slice clock, stopped while no batch is held and the link is ready
+  // reset register at the pin
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // pin registers and credits, on the free clock since a credit can arrive
+  // at an idle slice
+  logic                  beat_captured;
+  logic                  beat;
+  logic [139:0]          beat_data;
+  logic                  sret_open;
+  logic                  vret_open;
+  logic [COUNT_BITS-1:0] buffer_count_next;
+
+  vru_slice_ports #(
+    .LANES (LANES)
+  ) u_ports (
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .link_valid        (link_valid),
+    .link_data         (link_data),
+    .sret_ready        (sret_ready),
+    .vret_ready        (vret_ready),
+    .buffer_count_next (buffer_count_next),
+    .sret_valid        (sret_valid),
+    .vret_valid        (vret_valid),
+    .link_ready        (link_ready),
+    .beat_captured     (beat_captured),
+    .beat              (beat),
+    .beat_data         (beat_data),
+    .sret_open         (sret_open),
+    .vret_open         (vret_open)
+  );
+
+  // pipeline clock, stopped while no batch is held and no beat is captured
   logic       gated_clk;
   logic       clock_enable;
-  logic       reset_n;
   logic [1:0] held;
-  logic       link_offer;
 
-  assign clock_enable = link_valid || |held || !link_offer || !rst_n || !reset_n;
+  assign clock_enable = beat_captured || |held || !reset_n;
 
   vru_clock_gate u_clock_gate (
     .clk         (clk),
@@ -45,55 +82,32 @@ module vru_slice #(
     .gated_clk   (gated_clk)
   );
 
-  // reset retiming for fan-out, bypassed in test mode
-  logic reset_retimed;
-
-  always_ff @(posedge gated_clk) begin
-    reset_retimed <= rst_n;
-  end
-
-  assign reset_n = scan_mode ? rst_n : reset_retimed;
-
-  // the ports close while the pin is low, because the retimed reset lags it by a cycle
-  logic sret_offer;
-  logic vret_offer;
-
-  assign link_ready = link_offer && rst_n;
-  assign sret_valid = sret_offer && rst_n;
-  assign vret_valid = vret_offer && rst_n;
-
   // batch control
-  logic [3:0] link_lane_valid;
-  logic [3:0] link_lane_last;
-  logic       link_accept;
+  logic [3:0] beat_lane_valid;
+  logic [3:0] beat_lane_last;
   logic       start;
   logic       start_half;
   logic       oldest_half;
-  logic [3:0] buffer_count_next;
   logic [1:0] codes_sent;
   logic [1:0] verts_sent;
 
-  assign link_accept = link_valid && link_ready;
-
-  for (genvar k = 0; k < 4; k++) begin : g_link_lane
-    assign link_lane_valid[k] = link_data[35*k+33];
-    assign link_lane_last[k] = link_data[35*k+34];
+  for (genvar k = 0; k < 4; k++) begin : g_beat_lane
+    assign beat_lane_valid[k] = beat_data[35*k+33];
+    assign beat_lane_last[k] = beat_data[35*k+34];
   end
 
   vru_slice_control u_control (
-    .clk               (gated_clk),
-    .rst_n             (reset_n),
-    .lane_valid        (link_lane_valid),
-    .lane_last         (link_lane_last),
-    .buffer_count_next (buffer_count_next),
-    .codes_sent        (codes_sent),
-    .verts_sent        (verts_sent),
-    .link_accept       (link_accept),
-    .link_ready        (link_offer),
-    .start             (start),
-    .start_half        (start_half),
-    .held              (held),
-    .oldest_half       (oldest_half)
+    .clk         (gated_clk),
+    .rst_n       (reset_n),
+    .lane_valid  (beat_lane_valid),
+    .lane_last   (beat_lane_last),
+    .codes_sent  (codes_sent),
+    .verts_sent  (verts_sent),
+    .beat        (beat),
+    .start       (start),
+    .start_half  (start_half),
+    .held        (held),
+    .oldest_half (oldest_half)
   );
 
   // lane buffer and issue, replays take their key and position from the
@@ -118,12 +132,13 @@ module vru_slice #(
 
   vru_slice_issue #(
     .HASH_BANKS (HASH_BANKS),
-    .BANK_BITS  (BANK_BITS)
+    .BANK_BITS  (BANK_BITS),
+    .LANES      (LANES)
   ) u_issue (
     .clk               (gated_clk),
     .rst_n             (reset_n),
-    .link_accept       (link_accept),
-    .link_data         (link_data),
+    .beat              (beat),
+    .beat_data         (beat_data),
     .queue_valid       (queue_valid),
     .queue_half        (queue_half),
     .queue_key         (compare_key),
@@ -267,8 +282,8 @@ module vru_slice #(
     .clear          (start),
     .clear_half     (start_half),
     .held           (held),
-    .sret_ready     (sret_ready),
-    .sret_valid     (sret_offer),
+    .sret_open      (sret_open),
+    .sret_valid     (sret_valid),
     .sret_data      (sret_data),
     .codes_complete (codes_complete),
     .codes_sent     (codes_sent)
@@ -287,8 +302,8 @@ module vru_slice #(
     .held           (held),
     .clear          (start),
     .clear_half     (start_half),
-    .vret_ready     (vret_ready),
-    .vret_valid     (vret_offer),
+    .vret_open      (vret_open),
+    .vret_valid     (vret_valid),
     .vret_data      (vret_data),
     .verts_sent     (verts_sent)
   );

@@ -1,11 +1,14 @@
 module vru_slice_issue #(
   parameter int HASH_BANKS = 8,
-  parameter int BANK_BITS = 3
+  parameter int BANK_BITS = 3,
+  parameter int LANES = 32,
+  localparam int POINTER_BITS = $clog2(LANES),
+  localparam int COUNT_BITS = $clog2(LANES + 1)
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      link_accept,
-  input  logic [139:0]              link_data,
+  input  logic                      beat,
+  input  logic [139:0]              beat_data,
   input  logic [3:0]                queue_valid,
   input  logic                      queue_half,
   input  logic [3:0][31:0]          queue_key,
@@ -23,50 +26,50 @@ module vru_slice_issue #(
   output logic                      length_valid,
   output logic                      length_half,
   output logic [6:0]                length,
-  output logic [3:0]                buffer_count_next
+  output logic [COUNT_BITS-1:0]     buffer_count_next
 );
 
-  // lane buffer, deep enough that four new lanes wait behind a registered ready
-  localparam int DEPTH = 12;
+  // lane buffer, a ring of LANES entries in four columns, entry e in column
+  // e mod 4, so that the lanes of a beat and the four lanes read for issue
+  // each meet every column once
+  // LANES must be a power of two, since the pointers wrap by overflowing
+  localparam int ROWS = LANES / 4;
+  localparam int ROW_BITS = POINTER_BITS - 2;
 
-  function automatic logic [3:0] wrap(logic [4:0] index);
-    return index >= 5'(DEPTH) ? 4'(index - 5'(DEPTH)) : index[3:0];
-  endfunction
-
-  logic [DEPTH-1:0][31:0] buffer_key;
-  logic [DEPTH-1:0]       buffer_restart;
-  logic [DEPTH-1:0]       buffer_last;
-  logic [3:0]             head;
-  logic [3:0]             count;
-  logic [3:0]             tail;
+  logic [3:0][ROWS-1:0][33:0] buffer;
+  logic [POINTER_BITS-1:0]    head;
+  logic [COUNT_BITS-1:0]      count;
+  logic [POINTER_BITS-1:0]    tail;
 
   logic [3:0]       link_lane_valid;
-  logic [3:0][31:0] link_lane_key;
-  logic [3:0]       link_lane_restart;
-  logic [3:0]       link_lane_last;
+  logic [3:0][33:0] link_lane_word;
   logic [2:0]       link_lane_count;
+  logic [3:0][33:0] column_word;
 
   for (genvar k = 0; k < 4; k++) begin : g_link_lane
-    assign link_lane_valid[k] = link_accept && link_data[35*k+33];
-    assign link_lane_key[k] = link_data[35*k +: 32];
-    assign link_lane_restart[k] = link_data[35*k+32];
-    assign link_lane_last[k] = link_data[35*k+34];
+    assign link_lane_valid[k] = beat && beat_data[35*k+33];
+    assign link_lane_word[k] = {beat_data[35*k+34], beat_data[35*k +: 33]};
   end
 
   assign link_lane_count = {2'b0, link_lane_valid[0]} + {2'b0, link_lane_valid[1]} + {2'b0, link_lane_valid[2]} + {2'b0, link_lane_valid[3]};
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic [3:0] offset;
-    logic       write;
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [1:0]          lane;
+    logic [ROW_BITS-1:0] write_row;
+    logic [ROW_BITS-1:0] read_row;
 
-    assign offset = wrap(5'(e) + 5'(DEPTH) - {1'b0, tail});
-    assign write = offset < 4'd4 && link_lane_valid[offset[1:0]];
+    // the first entry of this column at or after a pointer lies in the row
+    // of the pointer plus 3 - c
+    assign lane = 2'(c) - tail[1:0];
+    assign write_row = ROW_BITS'((tail + POINTER_BITS'(3 - c)) >> 2);
+    assign read_row = ROW_BITS'((head + POINTER_BITS'(3 - c)) >> 2);
+    assign column_word[c] = buffer[c][read_row];
 
-    always_ff @(posedge clk) begin
-      if (write) begin
-        buffer_key[e] <= link_lane_key[offset[1:0]];
-        buffer_restart[e] <= link_lane_restart[offset[1:0]];
-        buffer_last[e] <= link_lane_last[offset[1:0]];
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      always_ff @(posedge clk) begin
+        if (link_lane_valid[lane] && write_row == ROW_BITS'(r)) begin
+          buffer[c][r] <= link_lane_word[lane];
+        end
       end
     end
   end
@@ -134,13 +137,13 @@ module vru_slice_issue #(
   logic [3:0][4:0]           candidate_entry;
 
   for (genvar i = 0; i < 4; i++) begin : g_candidate
-    logic [3:0]           slot;
+    logic [33:0]          word;
     logic [BANK_BITS+4:0] fold;
 
-    assign slot = wrap({1'b0, head} + 5'(i));
-    assign candidate_key[i] = buffer_key[slot];
-    assign candidate_restart[i] = buffer_restart[slot];
-    assign candidate_last[i] = buffer_last[slot];
+    assign word = column_word[head[1:0] + 2'(i)];
+    assign candidate_key[i] = word[31:0];
+    assign candidate_restart[i] = word[32];
+    assign candidate_last[i] = word[33];
     assign fold = candidate_key[i][BANK_BITS+4:0] ^ candidate_key[i][8 +: BANK_BITS+5] ^ candidate_key[i][16 +: BANK_BITS+5] ^ candidate_key[i][24 +: BANK_BITS+5];
     assign candidate_bank[i] = fold[BANK_BITS-1:0];
     assign candidate_entry[i] = fold[BANK_BITS+4:BANK_BITS];
@@ -151,7 +154,7 @@ module vru_slice_issue #(
       assign stop[i] = stop[i-1] || candidate_last[i-1];
     end
 
-    assign take[i] = new_allowed && count > 4'(i) && queue_count + 3'(i) < 3'd4 && !stop[i];
+    assign take[i] = new_allowed && count > COUNT_BITS'(i) && queue_count + 3'(i) < 3'd4 && !stop[i];
   end
 
   assign taken = {2'b0, take[0]} + {2'b0, take[1]} + {2'b0, take[2]} + {2'b0, take[3]};
@@ -170,7 +173,7 @@ module vru_slice_issue #(
   assign length_half = issue_half;
   assign length = last_position + 7'd1;
 
-  assign buffer_count_next = count - {1'b0, taken} + {1'b0, link_lane_count};
+  assign buffer_count_next = count - COUNT_BITS'(taken) + COUNT_BITS'(link_lane_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,8 +183,8 @@ module vru_slice_issue #(
       issue_half <= 1'b0;
       issue_position <= '0;
     end else begin
-      head <= wrap({1'b0, head} + {2'b0, taken});
-      tail <= wrap({1'b0, tail} + {2'b0, link_lane_count});
+      head <= head + POINTER_BITS'(taken);
+      tail <= tail + POINTER_BITS'(link_lane_count);
       count <= buffer_count_next;
       if (last_taken) begin
         issue_half <= !issue_half;

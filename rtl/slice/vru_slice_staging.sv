@@ -11,7 +11,7 @@ module vru_slice_staging (
   input  logic            clear,
   input  logic            clear_half,
   input  logic [1:0]      held,
-  input  logic            sret_ready,
+  input  logic            sret_open,
   output logic            sret_valid,
   output logic [31:0]     sret_data,
   output logic [1:0]      codes_complete,
@@ -146,7 +146,7 @@ module vru_slice_staging (
 
   assign beat_ready = present && &(lane_ready | ~in_range);
   assign last_beat = length_seen[sret_half] && {sret_beat, 2'b11} >= batch_length[sret_half] - 7'd1;
-  assign load = beat_ready && (!sret_valid || sret_ready);
+  assign load = beat_ready && sret_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,25 +157,25 @@ module vru_slice_staging (
       sret_half <= 1'b0;
       sret_beat <= '0;
       beat_select <= 48'd1;
-    end else if (load) begin
-      sret_valid <= 1'b1;
-      sret_data <= beat_data;
-      sret_last <= last_beat;
-      sret_data_half <= sret_half;
-      if (last_beat) begin
-        sret_half <= !sret_half;
-        sret_beat <= '0;
-        beat_select <= sret_half ? 48'd1 : 48'd1 << 24;
-      end else begin
-        sret_beat <= sret_beat + 5'd1;
-        if (sret_half) begin
-          beat_select[1] <= {beat_select[1][22:0], 1'b0};
+    end else begin
+      sret_valid <= load;
+      if (load) begin
+        sret_data <= beat_data;
+        sret_last <= last_beat;
+        sret_data_half <= sret_half;
+        if (last_beat) begin
+          sret_half <= !sret_half;
+          sret_beat <= '0;
+          beat_select <= sret_half ? 48'd1 : 48'd1 << 24;
         end else begin
-          beat_select[0] <= {beat_select[0][22:0], 1'b0};
+          sret_beat <= sret_beat + 5'd1;
+          if (sret_half) begin
+            beat_select[1] <= {beat_select[1][22:0], 1'b0};
+          end else begin
+            beat_select[0] <= {beat_select[0][22:0], 1'b0};
+          end
         end
       end
-    end else if (sret_ready) begin
-      sret_valid <= 1'b0;
     end
   end
 
@@ -185,7 +185,7 @@ module vru_slice_staging (
         codes_sent[h] <= 1'b0;
       end else if (clear && clear_half == 1'(h)) begin
         codes_sent[h] <= 1'b0;
-      end else if (sret_valid && sret_ready && sret_last && sret_data_half == 1'(h)) begin
+      end else if (sret_valid && sret_last && sret_data_half == 1'(h)) begin
         codes_sent[h] <= 1'b1;
       end
     end

@@ -10,7 +10,7 @@ module vru_slice_vertex (
   input  logic [1:0]       held,
   input  logic             clear,
   input  logic             clear_half,
-  input  logic             vret_ready,
+  input  logic             vret_open,
   output logic             vret_valid,
   output logic [159:0]     vret_data,
   output logic [1:0]       verts_sent
@@ -153,7 +153,7 @@ module vru_slice_vertex (
   assign count = vertex_count[vret_half];
   assign present = held[vret_half] && !verts_read[vret_half] && codes_complete[vret_half];
   assign empty = present && count == 7'd0;
-  assign output_load = stage_valid && (!vret_valid || vret_ready);
+  assign output_load = stage_valid && vret_open;
   assign read = present && count != 7'd0 && (!stage_valid || output_load);
   assign read_last = {vret_beat, 2'b11} >= count - 7'd1;
   assign read_address = {1'b0, vret_half, vret_beat};
@@ -213,13 +213,13 @@ module vru_slice_vertex (
       vret_data <= '0;
       vret_last <= 1'b0;
       vret_data_half <= 1'b0;
-    end else if (output_load) begin
-      vret_valid <= 1'b1;
-      vret_data <= beat_data;
-      vret_last <= stage_last;
-      vret_data_half <= stage_half;
-    end else if (vret_ready) begin
-      vret_valid <= 1'b0;
+    end else begin
+      vret_valid <= output_load;
+      if (output_load) begin
+        vret_data <= beat_data;
+        vret_last <= stage_last;
+        vret_data_half <= stage_half;
+      end
     end
   end
 
@@ -242,7 +242,7 @@ module vru_slice_vertex (
         verts_sent[h] <= 1'b0;
       end else if (empty && vret_half == 1'(h)) begin
         verts_sent[h] <= 1'b1;
-      end else if (vret_valid && vret_ready && vret_last && vret_data_half == 1'(h)) begin
+      end else if (vret_valid && vret_last && vret_data_half == 1'(h)) begin
         verts_sent[h] <= 1'b1;
       end
     end

@@ -144,11 +144,11 @@ module vru_spine (
 
   // return buffer
   logic [63:0]  line_filled;
-  logic         release_valid;
-  logic [5:0]   release_slot;
-  logic         release_shared;
-  logic         read_enable;
-  logic [5:0]   read_slot;
+  logic [3:0]   release_valid;
+  logic [23:0]  release_slot;
+  logic [3:0]   release_shared;
+  logic [7:0]   read_enable;
+  logic [47:0]  read_slot;
   logic [511:0] read_data;
   logic         error_beat;
   logic         rlast_error;
@@ -191,14 +191,13 @@ module vru_spine (
   logic            open_restart;
   logic            open_shared;
   logic            open_draw_last;
-  logic [3:0]      open_tag;
-  logic            close_valid;
-  logic [3:0]      close_tag;
-  logic            close_has_vertex;
+  logic [1:0]      open_round;
+  logic [3:0]      close_valid;
+  logic [7:0]      close_round;
+  logic [3:0]      close_has_vertex;
   logic [16*7-1:0] table_length;
   logic [15:0]     table_draw_end;
   logic [15:0]     table_has_vertex;
-  logic [15:0]     table_decoded;
 
   vru_spine_batcher u_batcher (
     .clk              (clk),
@@ -222,98 +221,75 @@ module vru_spine (
     .open_restart     (open_restart),
     .open_shared      (open_shared),
     .open_draw_last   (open_draw_last),
-    .open_tag         (open_tag),
+    .open_round       (open_round),
     .close_valid      (close_valid),
-    .close_tag        (close_tag),
+    .close_round      (close_round),
     .close_has_vertex (close_has_vertex),
     .table_length     (table_length),
     .table_draw_end   (table_draw_end),
-    .table_has_vertex (table_has_vertex),
-    .table_decoded    (table_decoded)
+    .table_has_vertex (table_has_vertex)
   );
 
-  // decode
-  logic [4*6-1:0]   link_space;
-  logic [4*5-1:0]   link_tail;
-  logic [3:0]       link_read;
-  logic [3:0]       alloc_valid;
-  logic [4:0]       alloc_count;
-  logic             alloc_last;
-  logic [3:0]       write_valid;
-  logic [31:0]      write_mask;
-  logic [4:0]       write_count;
-  logic             write_last;
-  logic [16*34-1:0] write_lanes;
+  // link readers
+  logic [3:0]  batch_returned;
+  logic [3:0]  read_request;
+  logic [31:0] read_columns;
+  logic [23:0] request_slot;
+  logic [3:0]  read_grant;
 
-  vru_spine_decode u_decode (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .open_valid       (open_valid),
-    .open_slice       (open_slice),
-    .open_slot        (open_slot),
-    .open_offset      (open_offset),
-    .open_length      (open_length),
-    .open_size        (open_size),
-    .open_restart     (open_restart),
-    .open_shared      (open_shared),
-    .open_draw_last   (open_draw_last),
-    .open_tag         (open_tag),
-    .slice_idle       (slice_idle),
-    .line_filled      (line_filled),
-    .read_enable      (read_enable),
-    .read_slot        (read_slot),
-    .read_data        (read_data),
-    .release_valid    (release_valid),
-    .release_slot     (release_slot),
-    .release_shared   (release_shared),
-    .link_space       (link_space),
-    .link_tail        (link_tail),
-    .link_read        (link_read),
-    .alloc_valid      (alloc_valid),
-    .alloc_count      (alloc_count),
-    .alloc_last       (alloc_last),
-    .write_valid      (write_valid),
-    .write_mask       (write_mask),
-    .write_count      (write_count),
-    .write_last       (write_last),
-    .write_lanes      (write_lanes),
-    .close_valid      (close_valid),
-    .close_tag        (close_tag),
-    .close_has_vertex (close_has_vertex)
-  );
-
-  // link buffers
-  assign link_read = link_valid & link_ready;
-
-  for (genvar s = 0; s < 4; s++) begin : g_link
-    vru_spine_link u_link (
-      .clk         (clk),
-      .rst_n       (core_rst_n),
-      .scan_enable (scan_enable),
-      .alloc_valid (alloc_valid[s]),
-      .alloc_count (alloc_count),
-      .alloc_last  (alloc_last),
-      .space       (link_space[6*s +: 6]),
-      .tail        (link_tail[5*s +: 5]),
-      .write_valid (write_valid[s]),
-      .write_mask  (write_mask),
-      .write_count (write_count),
-      .write_last  (write_last),
-      .write_lanes (write_lanes),
-      .link_valid  (link_valid[s]),
-      .link_ready  (link_ready[s]),
-      .link_data   (link_data[140*s +: 140])
+  for (genvar s = 0; s < 4; s++) begin : g_reader
+    vru_spine_reader u_reader (
+      .clk              (clk),
+      .rst_n            (core_rst_n),
+      .scan_enable      (scan_enable),
+      .open_valid       (open_valid && open_slice == 2'(s)),
+      .open_slot        (open_slot),
+      .open_offset      (open_offset),
+      .open_length      (open_length),
+      .open_size        (open_size),
+      .open_restart     (open_restart),
+      .open_shared      (open_shared),
+      .open_draw_last   (open_draw_last),
+      .open_round       (open_round),
+      .open_filled      (line_filled[open_slot]),
+      .idle             (slice_idle[s]),
+      .batch_returned   (batch_returned[s]),
+      .line_filled      (line_filled),
+      .request          (read_request[s]),
+      .request_columns  (read_columns[8*s +: 8]),
+      .request_slot     (request_slot[6*s +: 6]),
+      .grant            (read_grant[s]),
+      .read_data        (read_data),
+      .release_valid    (release_valid[s]),
+      .release_slot     (release_slot[6*s +: 6]),
+      .release_shared   (release_shared[s]),
+      .close_valid      (close_valid[s]),
+      .close_round      (close_round[2*s +: 2]),
+      .close_has_vertex (close_has_vertex[s]),
+      .link_valid       (link_valid[s]),
+      .link_ready       (link_ready[s]),
+      .link_data        (link_data[140*s +: 140])
     );
   end
 
+  vru_spine_arbiter u_arbiter (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .request         (read_request),
+    .request_columns (read_columns),
+    .request_slot    (request_slot),
+    .grant           (read_grant),
+    .read_enable     (read_enable),
+    .read_slot       (read_slot)
+  );
+
   // connectivity buffers
-  logic [6:0]       drain_batch;
-  logic [2:0]       drain_beat;
-  logic [4*7-1:0]   fill_batch;
-  logic [4*5-1:0]   fill_rows;
-  logic [4*7-1:0]   complete_batch;
-  logic [4*7-1:0]   vertex_count;
-  logic [4*128-1:0] beat_codes;
+  logic [4*3-1:0]   taken_rows;
+  logic [4*5-1:0]   held_rows;
+  logic [4*2-1:0]   read_offset;
+  logic [4*112-1:0] read_rows;
+  logic [4*5-1:0]   complete_round;
+  logic [16*7-1:0]  vertex_counts;
 
   for (genvar s = 0; s < 4; s++) begin : g_slots
     vru_spine_slots #(
@@ -328,13 +304,12 @@ module vru_spine (
       .open_pointer     (open_pointer),
       .table_length     (table_length),
       .table_has_vertex (table_has_vertex),
-      .drain_batch      (drain_batch),
-      .drain_beat       (drain_beat),
-      .fill_batch       (fill_batch[7*s +: 7]),
-      .fill_rows        (fill_rows[5*s +: 5]),
-      .complete_batch   (complete_batch[7*s +: 7]),
-      .vertex_count     (vertex_count[7*s +: 7]),
-      .beat_codes       (beat_codes[128*s +: 128])
+      .taken_rows       (taken_rows[3*s +: 3]),
+      .held_rows        (held_rows[5*s +: 5]),
+      .read_offset      (read_offset[2*s +: 2]),
+      .read_rows        (read_rows[112*s +: 112]),
+      .complete_round   (complete_round[5*s +: 5]),
+      .vertex_counts    (vertex_counts[28*s +: 28])
     );
   end
 
@@ -351,13 +326,12 @@ module vru_spine (
     .open_pointer     (open_pointer),
     .table_length     (table_length),
     .table_draw_end   (table_draw_end),
-    .fill_batch       (fill_batch),
-    .fill_rows        (fill_rows),
-    .complete_batch   (complete_batch),
-    .vertex_count     (vertex_count),
-    .beat_codes       (beat_codes),
-    .drain_batch      (drain_batch),
-    .drain_beat       (drain_beat),
+    .held_rows        (held_rows),
+    .read_offset      (read_offset),
+    .read_rows        (read_rows),
+    .complete_round   (complete_round),
+    .vertex_counts    (vertex_counts),
+    .taken_rows       (taken_rows),
     .conn_valid       (conn_valid),
     .conn_ready       (conn_ready),
     .conn_data        (conn_data),
@@ -367,21 +341,22 @@ module vru_spine (
     .batch_sent       (batch_sent)
   );
 
+  // vertex launch
   vru_spine_vertex u_vertex (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .scan_enable      (scan_enable),
-    .vret_valid       (vret_valid),
-    .vret_ready       (vret_ready),
-    .vret_data        (vret_data),
-    .open_pointer     (open_pointer),
-    .table_has_vertex (table_has_vertex),
-    .table_decoded    (table_decoded),
-    .vtx_valid        (vtx_valid),
-    .vtx_ready        (vtx_ready),
-    .vtx_data         (vtx_data),
-    .vertex_sent      (vertex_sent),
-    .vertices_sent    (vertices_sent)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_enable    (scan_enable),
+    .vret_valid     (vret_valid),
+    .vret_ready     (vret_ready),
+    .vret_data      (vret_data),
+    .complete_round (complete_round),
+    .vertex_counts  (vertex_counts),
+    .vtx_valid      (vtx_valid),
+    .vtx_ready      (vtx_ready),
+    .vtx_data       (vtx_data),
+    .vertex_sent    (vertex_sent),
+    .vertices_sent  (vertices_sent),
+    .batch_returned (batch_returned)
   );
 
   // registers and the register port

@@ -23,16 +23,15 @@ module vru_spine_batcher (
   output logic          open_restart,
   output logic          open_shared,
   output logic          open_draw_last,
-  output logic [3:0]    open_tag,
+  output logic [1:0]    open_round,
 
-  input  logic          close_valid,
-  input  logic [3:0]    close_tag,
-  input  logic          close_has_vertex,
+  input  logic [3:0]    close_valid,
+  input  logic [7:0]    close_round,
+  input  logic [3:0]    close_has_vertex,
 
   output logic [16*7-1:0] table_length,
   output logic [15:0]   table_draw_end,
-  output logic [15:0]   table_has_vertex,
-  output logic [15:0]   table_decoded
+  output logic [15:0]   table_has_vertex
 );
 
   // cursor over the current draw
@@ -80,7 +79,7 @@ module vru_spine_batcher (
   assign open_restart = restart;
   assign open_shared = !first && offset != '0;
   assign open_draw_last = last;
-  assign open_tag = batch[3:0];
+  assign open_round = batch[3:2];
   assign open_pointer = batch;
 
   // a draw of no index completes once every earlier batch has completed
@@ -149,7 +148,7 @@ module vru_spine_batcher (
     logic closed;
 
     assign opened = open_valid && batch[3:0] == 4'(i);
-    assign closed = close_valid && close_tag == 4'(i);
+    assign closed = close_valid[i%4] && close_round[2*(i%4) +: 2] == 2'(i/4);
 
     always_ff @(posedge clk) begin
       if (opened) begin
@@ -160,14 +159,11 @@ module vru_spine_batcher (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        table_decoded[i] <= 1'b0;
         table_has_vertex[i] <= 1'b0;
       end else if (opened) begin
-        table_decoded[i] <= 1'b0;
         table_has_vertex[i] <= 1'b0;
       end else if (closed) begin
-        table_decoded[i] <= 1'b1;
-        table_has_vertex[i] <= close_has_vertex;
+        table_has_vertex[i] <= close_has_vertex[i%4];
       end
     end
 

@@ -18,12 +18,12 @@ module vru_spine_return (
 
   output logic [6:0]   release_pointer,
   output logic [63:0]  line_filled,
-  input  logic         release_valid,
-  input  logic [5:0]   release_slot,
-  input  logic         release_shared,
+  input  logic [3:0]   release_valid,
+  input  logic [23:0]  release_slot,
+  input  logic [3:0]   release_shared,
 
-  input  logic         read_enable,
-  input  logic [5:0]   read_slot,
+  input  logic [7:0]   read_enable,
+  input  logic [47:0]  read_slot,
   output logic [511:0] read_data,
 
   output logic         error_beat,
@@ -103,32 +103,56 @@ module vru_spine_return (
   assign error_beat = beat_valid && beat_error;
   assign rlast_error = beat_valid && (beat_last != expected_last);
 
-  // line state: filled by beats in order, released out of order
+  // line state: filled by beats in order, released out of order by the four readers. A line holds
+  // parts of at most two batches, so two shared parts in one cycle release it.
   logic [6:0]  fill_pointer;
   logic [63:0] half_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_pointer <= '0;
-      release_pointer <= '0;
-      line_filled <= '0;
-      half_done <= '0;
-    end else begin
-      if (beat_valid) begin
-        fill_pointer <= fill_pointer + 1'b1;
-        line_filled[fill_pointer[5:0]] <= 1'b1;
-      end
-      if (release_valid) begin
-        if (!release_shared || half_done[release_slot]) begin
-          line_filled[release_slot] <= 1'b0;
-          half_done[release_slot] <= 1'b0;
-        end else begin
-          half_done[release_slot] <= 1'b1;
+    end else if (beat_valid) begin
+      fill_pointer <= fill_pointer + 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_line
+    logic [3:0] hit;
+    logic [3:0] shared_hit;
+    logic       released;
+
+    for (genvar r = 0; r < 4; r++) begin : g_reader
+      assign hit[r] = release_valid[r] && release_slot[6*r +: 6] == 6'(i);
+    end
+
+    assign shared_hit = hit & release_shared;
+    assign released = (hit & ~release_shared) != '0
+                   || (shared_hit & (shared_hit - 4'd1)) != '0
+                   || (shared_hit != '0 && half_done[i]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        line_filled[i] <= 1'b0;
+        half_done[i] <= 1'b0;
+      end else if (released) begin
+        line_filled[i] <= 1'b0;
+        half_done[i] <= 1'b0;
+      end else begin
+        if (beat_valid && fill_pointer[5:0] == 6'(i)) begin
+          line_filled[i] <= 1'b1;
+        end
+        if (shared_hit != '0) begin
+          half_done[i] <= 1'b1;
         end
       end
-      if (release_pointer != fill_pointer && !line_filled[release_pointer[5:0]]) begin
-        release_pointer <= release_pointer + 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_pointer <= '0;
+    end else if (release_pointer != fill_pointer && !line_filled[release_pointer[5:0]]) begin
+      release_pointer <= release_pointer + 1'b1;
     end
   end
 
@@ -139,8 +163,8 @@ module vru_spine_return (
       .WIDTH (64)
     ) u_sram (
       .clk           (clk),
-      .read_enable   (read_enable),
-      .read_address  (read_slot),
+      .read_enable   (read_enable[c]),
+      .read_address  (read_slot[6*c +: 6]),
       .read_data     (read_data[64*c +: 64]),
       .write_enable  (beat_valid),
       .write_address (fill_pointer[5:0]),
