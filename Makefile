@@ -10,7 +10,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
 .PHONY: synth floorplan pdn scan place cts route eco final handoff signoff flat-timing flat-timing-test check-routed scan-sim scan-sim-test abstract slice top times check-floorplan test-floorplan early flow-ci picture \
-  ci ci-function ci-flow function-vru_slice function-vru xreset model FORCE
+  ci ci-function ci-flow function-vru_slice function-vru xreset model handoff-test FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -57,7 +57,7 @@ ROUTE_COMMON = flow/setup.tcl flow/report.tcl $(COMMON) $(SDC) $(VIEWS)
 floorplan_inputs = flow/floorplan.tcl flow/constraints.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl)
 pdn_inputs = flow/pdn.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pdn.tcl)
 scan_inputs = flow/scan.tcl $(ROUTE_COMMON)
-place_inputs = flow/place.tcl flow/report.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pins.tcl)
+place_inputs = flow/place.tcl flow/boundary.tcl flow/report.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pins.tcl)
 cts_inputs = flow/cts.tcl $(ROUTE_COMMON)
 route_inputs = flow/route.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl)
 eco_inputs = flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
@@ -202,11 +202,13 @@ flat-timing:
 flat-timing-test:
 	bash tests/flat/run_test.sh
 
-# hand-off views of a routed level, gathered in one folder
+# hand-off views of a routed level, gathered in one folder and read back in a fresh session
 HANDOFF = build/handoff/$(LEVEL)
 handoff: final abstract
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/8_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/8_final.odb $(HANDOFF)/$(LEVEL).odb
 	cp $(BUILD)/8_final.v $(HANDOFF)/$(LEVEL).v
 	cp $(BUILD)/$(LEVEL).lef $(HANDOFF)/
 	for corner in $(CORNERS); do \
@@ -214,7 +216,13 @@ handoff: final abstract
 	  cp $(BUILD)/8_final_$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; \
 	done
 	cp $(SDC) $(HANDOFF)/
-	if [ -f $(BUILD)/pin_order.txt ]; then cp $(BUILD)/pin_order.txt $(HANDOFF)/; fi
+	$(if $(filter vru_slice,$(LEVEL)),DATABASE=$(BUILD)/8_final.odb OUTPUT=$(HANDOFF)/pin_order.rst \
+	  $(OPENROAD) -log $(HANDOFF)/pin_order.log scripts/pin_order.tcl)
+	HANDOFF=$(HANDOFF) CORNERS="$(CORNERS)" $(OPENROAD) -log $(HANDOFF)/check.log scripts/handoff_check.tcl
+
+# the read-back check on damaged copies of a gathered hand-off folder, every one of which it must reject
+handoff-test:
+	CORNERS="$(CORNERS)" OPENROAD="$(OPENROAD)" bash tests/handoff/run.sh
 
 # every level from its sources to GDS, the sign-off command on each, and the project's own checks. A failing
 # step does not stop the others; the target fails at the end if any did. Each level is built at the thread

@@ -204,9 +204,11 @@ Make targets
      - utilization, SLVT share, insertion delay and skew of the routed level
    * - ``make scan-sim``
      - the scan shift simulation of every chain of the placed level
-   * - ``make handoff``
-     - GDS, LEF, Liberty and SPEF of each corner, netlist, SDC and pin order
-       of a routed level in ``build/handoff/LEVEL/``
+   * - ``make handoff``, ``make handoff-test``
+     - GDS, LEF, Liberty and SPEF of each corner, netlist, the SDC of each
+       mode, the routed database and the slice's pin table of a routed level
+       in ``build/handoff/LEVEL/``, read back by ``scripts/handoff_check.tcl``;
+       the check's self-test on damaged copies
    * - ``make flat-timing``, ``make flat-timing-test``
      - flat timing across both levels (Flat timing), and its self-test
    * - ``make signoff``
@@ -685,3 +687,165 @@ given for information only.
 The hold endpoints are the write data inputs of the bank SRAMs, which are
 left for the repair after the tree. The routed levels' figures are in the run
 records.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of a routed level into
+``build/handoff/LEVEL/`` and then reads them back in a fresh OpenROAD session
+(``scripts/handoff_check.tcl``). The target depends on ``final`` and
+``abstract``, so a stage whose inputs have changed is rebuilt first. The
+folder is emptied before each copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - the routed layout (``8_final.gds``)
+   * - ``LEVEL.odb``
+     - the routed database (``8_final.odb``)
+   * - ``LEVEL.v``
+     - the routed netlist, without taps and fill (``8_final.v``)
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the timing model of each corner, each written in a session with that
+       corner alone
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the extracted parasitics of each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode
+   * - ``pin_order.rst``
+     - the slice's pin table (slice only)
+   * - ``check.txt``, ``check.log``
+     - the report and the log of the read-back check
+
+Pin table
+~~~~~~~~~
+
+``scripts/pin_order.tcl`` writes the pin table from the routed slice
+database as a reStructuredText ``csv-table``, whose first line names the
+script and the database. Each signal pin has one row, in order of its
+offset, with its name, its layer, its edge in R0, its offset and its centre
+in each of the four placements (um). The offset is the distance of the pin
+centre along its edge from the inner corner, which is the lower-left corner
+in R0. Every placement at the top (NE in R0, NW in MY, SE in MX and SW in
+R180) turns that corner to the one nearest the unit's centre, so a pin's
+offset is the same in all four. The centres are given in the slice's own
+frame as placed. For a slice of width W and height H, a pin at (x, y) in R0
+stands at (W - x, y) in MY, (x, H - y) in MX and (W - x, H - y) in R180.
+The floorplan stage still writes its own ``pin_order.txt``, which the
+hand-off does not copy.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+The check loads the technology, cell and SRAM views of every corner in
+``CORNERS`` through ``flow/setup.tcl``, so the top reads the slice's LEF and
+Liberty from the same place as its flow stages (``build/vru_slice``, or
+``SLICE_VIEWS``). It then reads the level's abstract and timing models, links
+the netlist, and reads each corner's SPEF under the corner's name. It fails
+on any of the following.
+
+* A file that is missing or empty, or a GDS that does not begin with a
+  HEADER record and end with ENDLIB.
+* A warning or error while the abstract, a timing model, the netlist or a
+  SPEF is read, or while the netlist is linked.
+* An abstract without the block, a timing model without the cell, or signal
+  pins that differ between the abstract, any timing model and the netlist's
+  ports.
+* An instance without a Liberty cell, or a hardened block in the netlist
+  (the top's slices) without a timing model at some corner.
+* A driver with loads whose net has no parasitics at some corner, or a
+  partly annotated net, as ``report_parasitic_annotation`` gives them.
+* At the slice, a pin that is missing from the pin table, or a row that
+  names no pin of the abstract or differs from the abstract's layer, edge,
+  offset or pin centre by more than 1.5 nm in any placement.
+* A line of the annotation report or of the pin table that the check cannot
+  parse.
+
+The extraction writes no SPEF net for a net without wires. A driver without
+loads (an unused input port, an SRAM read bit that the logic leaves unused,
+or a constant slice output that the top does not use) therefore has no
+parasitics, and the check counts such drivers instead of failing on them.
+The GDS is checked for its first and last records only, and the database and
+the constraints for their presence only.
+
+``check.txt`` lists every file read, with its counts, and ends with
+``result: pass`` or with the error that stopped the check. A session that
+crashes leaves the report without a result line and exits non-zero.
+
+``tests/handoff/run.sh`` (``make handoff-test``) copies the level's hand-off
+folder to ``build/handoff-test/LEVEL/`` once for each case and damages one
+file in each copy. The check must pass on the undamaged copy and fail with
+the expected error on every damaged one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - damage
+     - expected error
+   * - ``spef``
+     - the first ``*D_NET`` block removed from the TT SPEF
+     - one net with loads and no parasitics at TT
+   * - ``liberty``
+     - the SS timing model cut in half
+     - a syntax error while it is read
+   * - ``missing``
+     - the FF SPEF removed
+     - missing file
+   * - ``gds``
+     - the GDS without its last four bytes
+     - no ENDLIB record
+   * - ``moved``
+     - one pin of the table moved by 0.1 um in y (slice only)
+     - pin away from the abstract's centre
+   * - ``unparsed``
+     - a line that is not a row added to the table (slice only)
+     - unparsed line
+
+Hand-off results
+~~~~~~~~~~~~~~~~
+
+The check was run on the databases of ``slice-route-5`` and
+``top-eco-9f``, with the folders gathered by the target's own copy commands
+and 4 threads. Make itself was not run, because it would have rerun stages
+of both levels first. ``flow/cts.tcl`` and ``flow/eco.tcl`` have changed since
+``slice-route-5`` was routed, so the slice would be rebuilt from its clock
+tree onward. The top's abstract and timing models are older than its
+``8_final.odb``, so make would write them again, and the copies that were
+checked come from the top's previous final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vru_slice``
+     - ``vru``
+   * - instances
+     - 29,665
+     - 52,217, with 4 ``vru_slice`` and 8 ``fakeregfile_64x64``
+   * - nets
+     - 30,122
+     - 54,225
+   * - signal pins in the abstract, the timing models and the netlist
+     - 350
+     - 1,311
+   * - nets annotated at SS, TT and FF each
+     - 30,066
+     - 54,132
+   * - drivers without loads, not extracted
+     - 56 SRAM read bits
+     - 77 input ports and 16 constant slice outputs
+   * - pins in the pin table
+     - 350
+     - none
+   * - result
+     - pass
+     - pass
+
+Every damaged copy was rejected with its expected error at both levels, and
+both undamaged copies passed.

@@ -5,6 +5,7 @@ source flow/report.tcl
 
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven
+source flow/boundary.tcl
 
 # scan chains by location
 # flops are dealt into chains by height, and each chain runs out along its lower half and back along its upper half,

@@ -356,6 +356,132 @@ if {$level eq "vru_slice" && $pin_count > 0} {
   }
 }
 
+# registers at the slice boundary
+# every slice input but the clock, the scan ports and the reset is taken by registers alone and every output
+# is driven by a register, through buffers and inverters at most, and where a pin joins a few registers they
+# stand beside it; at the top the same holds for the spine's side of each slice pin. Judged once standard
+# cells are placed
+proc boundary_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}]
+}
+
+# the register that drives a net, past buffers and inverters, or the cell of logic that does
+proc boundary_driver {net depth} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  if {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return [boundary_driver [[$inst findITerm A] getNet] [expr {$depth - 1}]]
+  }
+  return $inst
+}
+
+# the loads of a net on this level's side, past buffers and inverters: registers and cells of logic
+proc boundary_reach {net skip depth} {
+  set registers {}
+  set logic {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $skip || [$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+    if {[boundary_sequential $inst]} {
+      lappend registers $inst
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set far [[$inst findITerm Y] getNet]
+      if {$far eq "NULL"} continue
+      lassign [boundary_reach $far $inst [expr {$depth - 1}]] more others
+      lappend registers {*}$more
+      lappend logic {*}$others
+    } else {
+      lappend logic $inst
+    }
+  }
+  return [list $registers $logic]
+}
+
+set boundary_placed 0
+foreach inst [$block getInsts] {
+  if {[boundary_sequential $inst] && [$inst isPlaced]} {
+    set boundary_placed 1
+    break
+  }
+}
+set boundary_free [concat {clk cfg_clk rst_n scan_enable scan_mode} {scan_in*} {scan_out*}]
+proc boundary_free_name {name} {
+  foreach pattern $::boundary_free {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+if {!$boundary_placed} {
+  puts "boundary registers: not judged, no register is placed yet"
+} else {
+  set boundary_limit [expr {$level eq "vru_slice" ? 10.0 : 15.0}]
+  set boundary_checked 0
+  set boundary_far 0
+  set boundary_logic 0
+  set boundary_points {}
+  if {$level eq "vru_slice"} {
+    foreach port [$block getBTerms] {
+      if {[$port getSigType] ne "SIGNAL" || [$port getNet] eq "NULL"} continue
+      set box [$port getBBox]
+      lappend boundary_points [list [$port getName] [$port getNet] NULL $box]
+    }
+  } else {
+    foreach slice [$block getInsts] {
+      if {[[$slice getMaster] getName] ne "vru_slice"} continue
+      foreach iterm [$slice getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        lappend boundary_points [list "[$slice getName]/[[$iterm getMTerm] getName]" [$iterm getNet] $slice [$iterm getBBox]]
+      }
+    }
+  }
+  foreach point $boundary_points {
+    lassign $point name net skip box
+    set pin_name [lindex [split $name /] end]
+    if {[boundary_free_name $pin_name]} continue
+    # this level drives the pin (a slice output, or at the top a slice input) or takes it
+    set driver [boundary_driver $net 4]
+    if {$driver ne {} && $driver ne $skip && [[$net getFirstOutput] getInst] ne $skip} {
+      # a constant output keeps its tie cell
+      if {[string match TIE* [[$driver getMaster] getName]]} continue
+      set registers [expr {[boundary_sequential $driver] ? [list $driver] : {}}]
+      set logic [expr {[boundary_sequential $driver] ? {} : [list $driver]}]
+    } else {
+      lassign [boundary_reach $net $skip 4] registers logic
+    }
+    incr boundary_checked
+    if {[llength $logic] || ![llength $registers]} {
+      incr boundary_logic
+      if {$boundary_logic <= 5} {
+        fail "boundary pin $name joins logic ([join [lmap inst [lrange $logic 0 2] {$inst getName}] {, }]) where the floorplan needs registers alone"
+      }
+      continue
+    }
+    if {[llength $registers] > 4} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach inst $registers {
+      set cell [$inst getBBox]
+      set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]]
+      if {$distance > $boundary_limit} {
+        incr boundary_far
+        if {$boundary_far <= 5} {
+          fail [format "boundary register %s of %s is %.1f um from its pin, at most %.0f" [$inst getName] $name $distance $boundary_limit]
+        }
+      }
+    }
+  }
+  if {$boundary_logic > 5 || $boundary_far > 5} {
+    fail "$boundary_logic boundary pins join logic and $boundary_far boundary registers stand far from their pins in all"
+  }
+  if {$boundary_checked == 0} {
+    fail "no boundary pin found to judge"
+  } elseif {$boundary_logic == 0 && $boundary_far == 0} {
+    pass [format "%d boundary pins join registers alone, each within %.0f um where it joins four or fewer" $boundary_checked $boundary_limit]
+  }
+}
+
 # slices, channels, return buffer and keep-out at the top
 if {$level eq "vru" && [dict size $slice_boxes] == 4} {
   foreach {upper lower} {u_slice_nw u_slice_sw u_slice_ne u_slice_se} {

@@ -20,12 +20,10 @@ proc block_liberty_files {corner} {
 }
 
 # unit outline
-# the spine is 100 um wide, not the planned 70, because its cells after scan and placement repair take 8,800 um2,
-# which filled 86% of the rows left beside the return buffer and the keep-out at 70 um and spilled into both channels.
-# at 90 um with the channels closed the placer packed the spine at 0.75, and the detailed router still had 1,701
-# violations after eight rounds, nearly all in the return buffer's register-file pin channel (top-route-7). At
-# 100 um that channel is 5 um wider
-set spine_width 100.0
+# the spine is 76 um wide, which makes the unit 1.6 to 1 with the 115.7 x 89.6 um slice and keeps it within
+# 60,000 um2. Its synthesized cells take about 5,550 um2 besides the register files, against 7,400 in the design
+# that needed 100 um (top-route-9), because the link readers read the return buffer in place of link buffers
+set spine_width 76.0
 set channel_height 12.0
 set edge_margin 1.08
 

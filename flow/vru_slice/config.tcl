@@ -6,9 +6,10 @@ set rtl_files {rtl/common/*.sv rtl/slice/*.sv}
 
 set macros {fakeregfile_32x46 fakeregfile_128x64}
 
-# die and core in um, 110 x 85 um as planned, which holds the four-bank slice at about 54% once routed
-set die_area {0 0 110.052 85.32}
-set core_area {0.54 1.08 109.512 84.24}
+# die and core in um, 115.7 x 89.6 um (10,368 um2, 1.29 to 1), which holds the four-bank slice with its
+# boundary registers and 32-lane buffer at about 54% once routed
+set die_area {0 0 115.668 89.64}
+set core_area {0.54 1.08 115.128 88.56}
 set target_utilization 54
 
 set min_layer M2

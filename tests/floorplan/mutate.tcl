@@ -52,6 +52,34 @@ switch -- $mutation {
       }
     }
   }
+  far_register {
+    # the register behind link_data[0] (the slice) or behind u_slice_ne's sret_valid (the top), 40 um away
+    if {[$block findInst u_slice_ne] eq "NULL"} {
+      set net [[$block findBTerm {link_data[0]}] getNet]
+    } else {
+      set net [[[$block findInst u_slice_ne] findITerm sret_valid] getNet]
+    }
+    # past the port buffer that placement inserts
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+        break
+      }
+    }
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [string match SDF* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 40000}] $y
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      error "no register on [$net getName] to move"
+    }
+  }
   turned_slice {
     turn [$block findInst u_slice_se] R0
   }

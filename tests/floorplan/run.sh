@@ -10,7 +10,8 @@ if [ "$level" = vru_slice ]; then
   cases="turned_sram|SRAM .* stands in R180
 north_pin|port link_valid is on the north edge on M5
 broken_chain|does not reach a scan output
-stale_pending|lists vru_slice_scan_chain_length, but nothing fails under it"
+stale_pending|lists vru_slice_scan_chain_length, but nothing fails under it
+far_register|boundary register .* of link_data\\[0\\] is .* um from its pin"
 else
   cases="turned_sram|SRAM .* stands in R180
 turned_slice|u_slice_se stands in R0
