@@ -224,85 +224,85 @@ model of its own. The findings and their fixes follow.
      - A vertex queue of two or three beats for each slice, refilled by credits over a five-cycle loop, lets a 34-vertex batch leave in 14 to 20 cycles, so each slice retires a batch every 56 to 80 cycles.
      - One vertex pool of eight beats shared by the slices, filled in batch order with credits granted for exactly the beats of each batch, and the rate figure of 40 cycles a batch in the unit.
      - top bench ``+test=workload`` (slice cycles per batch)
-     - planned
+     - bench run, passes at the figure of 40: 36.00 cycles a batch on every slice, 10.67 indices a cycle (fn-top).
    * - RV2
      - serious
      - A ring of 19 rows makes the oldest batch's last connectivity beat wait for five rows fetched over the credit loop, 9 cycles a batch, 36 to 40 cycles for each slice.
      - Rings of 20 rows, with the drain sending rows as they are present, inside the 40-cycle figure.
      - top bench ``+test=workload``
-     - planned
+     - bench run, passes: a ring of 20 rows gave 44 cycles a batch, 24 rows give 36.00.
    * - RV3
      - serious
      - The storage budget left out control and the vertex counts. Rings and queues that keep 32 cycles a batch need about 9,400 to 10,800 flops, more than four chains of under 2,000 hold.
      - Codes stored in 7 bits, one shared vertex pool, vertex counts in the batch table, and the unit's figure set at 40 cycles a batch, the requirements' figure at four banks.
      - spine flop count after synthesis; the top's chain lengths after placement
-     - planned
+     - spine synthesis 7,645 flops (top-trial-10), four chains of about 1,912; placed chain lengths open.
    * - RV4
      - serious
      - With every slice flop behind one gate that closes when no batch is held, the initial ``sret`` and ``vret`` credits reach a stopped slice and are lost, and the first batch never drains.
      - The port capture flops and credit counters run on a clock that is open whenever a beat or a credit can arrive or a credit is owed; the root gate opens on captured beats and credits.
      - slice bench reset tests and sustained workload; top bench ``+test=workload``
-     - planned
+     - slice bench reset runs and sustained workload pass; unit workload passes.
    * - RV5
      - serious
      - The slice cannot tell a third batch's beats from room, so five credits already in the spine let the third batch's first lanes in while both halves are held.
      - The spine sends batch k's first beat only after it has received batch k-8's last code and last vertex.
      - top bench ``+test=random`` and ``+test=workload``; slice bench check that the bench never sends a third batch
-     - planned
+     - unit random and workload runs pass; model variant batch_link_takes_third fails as required.
    * - RV6
      - serious
      - The slice's issue rules still raised ``link_ready`` as a level, which under credits is a credit every cycle, and an idle slice banked 20 credits against a 12-lane buffer.
      - Lane buffer of 32 lanes and a credit rule on free lanes less outstanding credits.
      - slice bench check of outstanding link credits (at most eight)
-     - planned
+     - slice bench check of outstanding link credits passes in every run.
    * - RV7
      - minor
      - Six link credits cover the six-cycle loop with no slack, and unaligned bases lose column arbitrations at every batch change (32.7 cycles a batch in the reviewer's model).
      - Eight credits, and a reader may use a credit in the cycle after it is captured.
      - slice bench ``+test=workload``; top bench ``+test=workload``
-     - planned
+     - slice bench: 24.00 cycles a batch (workload), 25.08 (groups).
    * - RV8
      - minor
      - With a base 4 bytes into a group, a code beat takes its positions from two link beats, and its first position's code leaves 8 or 9 cycles after its own transfer.
      - The latency rule counts from the transfer of the last position of the code beat.
      - slice bench FIGURE ``code_latency_cycles``
-     - planned
+     - slice bench: code_latency_cycles 7 (distinct), 8 (groups), limit 8.
    * - RV9
      - minor
      - A credit returned for every four lanes issued leaks one credit for each partial beat, and the link stops after six unaligned batches.
      - Credits follow free lanes less four for each outstanding credit.
      - slice bench random partial beats
-     - planned
+     - slice bench random partial beats and the idle check that all eight credits come back pass.
    * - RV10
      - minor
      - Writing the ring row at the fill pointer every cycle overwrites the oldest row when the ring is full.
      - The write is qualified by a registered row-free flag, and the first vertex entry likewise.
      - top bench ``+test=backpressure``
-     - planned
+     - unit backpressure run passes.
    * - RV11
      - minor
      - Short draws leave several finished batches of one slice in its ring, each needing its vertex count.
      - The vertex count is kept for each of the 16 batch table entries.
      - top bench ``+test=formats`` (short draws)
-     - planned
+     - unit formats run passes.
    * - RV12
      - minor
      - A batch that ends on a line's last index with the draw going on is marked shared, the line is never released and fetch stops.
      - A part is shared only when the draw's next index lies in the same line.
      - top bench ``+test=formats`` with aligned 32-bit draws
-     - planned
+     - unit formats and workload runs pass.
    * - RV13
      - minor
      - Forcing the slice's outputs low from the ``rst_n`` pin is a path from an input to an output.
      - The forcing is removed; the outputs reset from the registered reset.
      - structure of the slice netlist (no input-to-output path); slice bench reset tests
-     - planned
+     - slice bench reset runs pass; the floorplan check finds every slice output driven by a register on slice-trial-6.
    * - RV14
      - minor
      - The plan put only the write row of each ring at the slice's pins, but every row of a ring is written from the pins in turn, and it did not budget the link data path from the north end.
      - Whole rings and first vertex entries stand beside their slice's pins, and the plan gives the link data stage about 800 ps.
      - top placement and flat timing
-     - planned
+     - slice boundary registers within 10 um of their pins on slice-trial-6 (floorplan check); top placement open.
 
 Protocol models
 ---------------

@@ -402,9 +402,9 @@ at the slow corner with the 5% derate and with the SDC's driving cell on
    * - part
      - ps
    * - inside the slice, from its clock pin to its registers and SRAMs
-     - 250
+     - 300
    * - top, from the ``clk`` pin to the slice clock pins
-     - 270
+     - 220
    * - total
      - 520
    * - with the 5% derate
@@ -413,6 +413,15 @@ at the slow corner with the 5% derate and with the SDC's driving cell on
      - 571
    * - limit
      - 595
+
+The slice's port registers run on the free clock beside its gated
+pipeline, so its tree divides ahead of the slice's clock gate, and the routed
+slice with boundary registers takes 292 ps (``slice-trial-6``) where the
+slice before it took 230. The slice therefore has 300 ps and the top 220. The
+top's depth is set by its own leaves rather than by the slices: in
+``top-eco-9f`` the spine's registers were reached at up to 513.2 ps, and the
+slice, 229.6 ps deep, was clocked so that its registers came within that
+tree's spread.
 
 The spine's registers and SRAMs are balanced to the slices' registers, so
 that one mean arrival serves both levels. The registers on port paths are
@@ -478,7 +487,7 @@ measured.
      - derivation
    * - SS
      - 545 ps
-     - the tree's 520 ps (250 + 270) and 25 ps for the driving cell on
+     - the tree's 520 ps (300 + 220) and 25 ps for the driving cell on
        ``clk``, midway between the early and late derates
    * - TT
      - 408 ps, estimate
@@ -510,7 +519,7 @@ layout must meet it in all four contexts. The first budget is as follows.
      - 1.000 ns, 30 ps setup and 8 ps hold uncertainty
      - fixed
    * - clock latency at the slice's clock pin
-     - 270 ps, the top's share of the tree
+     - 220 ps, the top's share of the tree
      - latest arrival at the four clock pins
    * - input delay
      - 400 ps maximum, 20 ps minimum

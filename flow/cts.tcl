@@ -40,7 +40,10 @@ puts "register files off the clock net: [dict size $macro_clocks]"
 
 # clock tree
 set_routing_layers -signal $min_layer-$max_layer -clock M5-M6
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+if {![info exists cts_options]} {
+  set cts_options {}
+}
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$cts_options \
   -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
   -root_buf BUFx16f_ASAP7_75t_$clock_vt
 

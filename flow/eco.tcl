@@ -138,10 +138,15 @@ if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists ec
 
   # the incremental route starts ahead of every repair, so that the nets that the repairs create get global
   # routes. Started after them, it left a net of a slew buffer without one, and open (slice-route-3)
+  foreach {name value} {eco_setup_margin 5 eco_hold_margin 5 eco_slew_margin 5} {
+    if {![info exists $name]} {
+      set $name $value
+    }
+  }
   remove_fillers
   global_route -start_incremental
   if {$slew_misses > 0} {
-    repair_design -slew_margin 5 -cap_margin 5
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   }
 
   # setup is repaired by sizing and threshold swaps alone. moves that add or remove buffers build their
@@ -150,21 +155,21 @@ if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists ec
   foreach port $test_ports {
     set_case_analysis 0 [get_ports $port]
   }
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
   foreach port $test_ports {
     unset_case_analysis [get_ports $port]
   }
   if {[info exists eco_hold_repair] && !$eco_hold_repair} {
     puts "no hold repair in the eco at this level"
   } elseif {[info exists hold_buffer_percent]} {
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_buffer_percent} message]} {
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
       if {![string match *RSZ-0060* $message]} {
         error $message
       }
       puts "hold repair stopped at $hold_buffer_percent% new buffers"
     }
   } else {
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
   detailed_placement
 

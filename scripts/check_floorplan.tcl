@@ -416,8 +416,10 @@ proc boundary_free_name {name} {
 if {!$boundary_placed} {
   puts "boundary registers: not judged, no register is placed yet"
 } else {
-  set boundary_limit [expr {$level eq "vru_slice" ? 10.0 : 15.0}]
+  # at the top a spine stage holds up to 141 flops beside pins 0.2 um apart, which legalisation spreads further
+  set boundary_limit [expr {$level eq "vru_slice" ? 10.0 : 20.0}]
   set boundary_checked 0
+  set boundary_unread 0
   set boundary_far 0
   set boundary_logic 0
   set boundary_points {}
@@ -450,8 +452,13 @@ if {!$boundary_placed} {
     } else {
       lassign [boundary_reach $net $skip 4] registers logic
     }
+    # a slice output that this level does not read (the slot fields of vret_data, bit 7 of each code)
+    if {![llength $logic] && ![llength $registers]} {
+      incr boundary_unread
+      continue
+    }
     incr boundary_checked
-    if {[llength $logic] || ![llength $registers]} {
+    if {[llength $logic]} {
       incr boundary_logic
       if {$boundary_logic <= 5} {
         fail "boundary pin $name joins logic ([join [lmap inst [lrange $logic 0 2] {$inst getName}] {, }]) where the floorplan needs registers alone"
@@ -478,7 +485,7 @@ if {!$boundary_placed} {
   if {$boundary_checked == 0} {
     fail "no boundary pin found to judge"
   } elseif {$boundary_logic == 0 && $boundary_far == 0} {
-    pass [format "%d boundary pins join registers alone, each within %.0f um where it joins four or fewer" $boundary_checked $boundary_limit]
+    pass [format "%d boundary pins join registers alone, each within %.0f um where it joins four or fewer (%d outputs unread)" $boundary_checked $boundary_limit $boundary_unread]
   }
 }
 

@@ -26,7 +26,7 @@ proc judge {ok message} {
 # the top's skew here runs from its clock pin to the slices' clock pins and its own registers, so it is
 # only reported. Across both levels skew is judged by the flat timing check, which adds the slices' own trees
 set limits [dict get {
-  vru_slice {utilization_points 2.0 slvt_pct 35.0 insertion_ps 250.0 skew_ps 100.0}
+  vru_slice {utilization_points 2.0 slvt_pct 35.0 insertion_ps 300.0 skew_ps 100.0}
   vru {utilization_points {} slvt_pct 35.0 insertion_ps 595.0 skew_ps {}}
 } $level]
 

@@ -27,3 +27,9 @@ set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 set place_density 0.62
+
+# the eco's repair reads the routed parasitics, but the nets that it reroutes move again: on the first slice with
+# boundary registers (slice-trial-6) the repair saw +5.4 ps where the routed result was -9.65 ps, and a buffer
+# net that it passed left 16 pins at up to 338 ps of slew. The margins cover that move
+set eco_setup_margin 20
+set eco_slew_margin 15

@@ -87,13 +87,29 @@ module vru_spine_reader (
   // included, so the first request of batch k waits until batch k-8 has come back.
   assign request = left != '0 && filled && (credits != '0 || credit) && held != 2'd3;
 
+  // link_ready is taken straight from the pin and counts from the second cycle after reset
+  logic captured;
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    captured <= link_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 1'b0;
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
+
+  assign credit = captured && settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       credits <= '0;
       held <= '0;
     end else begin
-      credit <= link_ready;
       credits <= credits + 4'(credit) - 4'(grant);
       held <= held + 2'(open_valid) - 2'(batch_returned);
     end

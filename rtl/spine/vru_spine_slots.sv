@@ -51,15 +51,31 @@ module vru_spine_slots #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrived <= 1'b0;
       fill_pointer <= '0;
       held <= '0;
     end else begin
-      arrived <= sret_valid;
       fill_pointer <= write_row;
       held <= held_rows;
     end
   end
+
+  // sret_valid is taken straight from the pin and counts from the second cycle after reset
+  logic captured;
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    captured <= sret_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
+
+  assign arrived = captured && settled;
 
   // the drain's take of the last cycle moves the read pointer now
   logic [4:0] read_next;

@@ -34,13 +34,23 @@ module vru_spine_vertex_entry (
   logic [127:0] index;
   logic [3:0]   last;
 
+  // vret_valid is taken straight from the pin and counts from the second cycle after reset
+  logic captured;
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    captured <= vret_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrived <= 1'b0;
+      settled <= 1'b0;
     end else begin
-      arrived <= vret_valid;
+      settled <= 1'b1;
     end
   end
+
+  assign arrived = captured && settled;
 
   vru_clock_gate u_gate (
     .clk         (clk),
