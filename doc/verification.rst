@@ -430,20 +430,28 @@ bench, the bench check in 62 s, of which the simulation itself takes 0.15 s.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/vru_slice.toml --only mutants`` catches 28 of the 30
-mutants drawn over all modules (the bar is 26) and all 20 of the control
-logic (the bar is 14), in 107 s, on the slice with registered ports and
-credits. Two survive.
+``signoff run signoff/vru_slice.toml -j 4 --only lock,design,bench,mutants``
+catches 28 of the 30 mutants drawn over all modules (the bar is 26) and all
+20 of the control logic (the bar is 14), in 138 s, on the slice with
+registered ports and credits. One more mutant of each draw was proved
+equivalent by the sign-off and replaced. Two survive, and no sequence at the
+ports can tell either of them from the design.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why it stays
+     - why it is equivalent
    * - the test enable of the slice's clock gate held at 1, so the gate never closes
-     - the gate closes only while the slice holds no batch and no beat is captured, and no run shows a difference at the ports when it stays open then
+     - The gate closes only when the input register holds no beat and no half is held, which is after reset or after a release. A half is released no earlier than the third cycle after its last code and vertex were written and its last list word was read, so by then at least three edges have passed with no valid lane, lookup, insert, write or read. Every register behind the gate then holds what such an edge loads again: the valid flags are 0, pointers, counts and slot bases stand, data registers reload the same lane buffer words, and no SRAM is read or written. The edges that the gate stops therefore change nothing.
    * - the flag that marks a batch half as held set in every cycle, not only at the first beat of a batch in that half
-     - every run passes with it. The flag opens the clock gate and lets a half's returns start, and a half without a batch has no ready code or vertex to send, so no port difference has been found
+     - The flag has four readers. The clock gate sees it only as an open gate (row above). The slot return also needs a half whose codes are not all sent, and a half without a batch has either sent them or, after reset, has no ready code. The vertex return also needs a half whose vertices are not all read and whose codes are complete, which a half without a batch never is. Last, with the flag always set, a half counts as released from its last beat until its next batch starts, so the pointer to the oldest half turns every cycle while both halves are released. That happens only while no batch is held, and the pointer stands on the new batch's half from the second cycle after that batch starts, the earliest in which its first lanes reach the crossbar. The crossbar is the pointer's only reader, and uses it only together with a queued replay of the older batch.
+
+Each of the two was also applied by hand to a copy of the slice (the flag
+once for each half), and the copy was simulated in lockstep beside the
+unchanged slice, both starting from zeros, over all ten runs. Every output
+agreed in every cycle. The same lockstep build with a copy whose guard of
+lane 1 never matches queue entry 1 finds a difference in ``reuse_conflict``.
 
 A third survivor of the first mutant run on this RTL counted an ``sret`` credit that reached
 the slice in the first cycle after the rise of ``rst_n``, while its logic was
@@ -505,7 +513,7 @@ errors seen. It is run with::
    * - ``+test=workload``
      - one draw of 24,000 strip-ordered 32-bit indices, L2 without stalls, both southern ready inputs high
    * - ``+test=formats``
-     - eight draws of one to four indices, so each slice's first two batches have at most four vertices, each index format with and without restart, draws of 0, 1, 97 and random lengths from random, pooled, colliding, strip, distinct and marker values, a batch of restart markers followed by four batches with vertices while ``conn_ready`` is low, a guard draw, then random draws
+     - eight draws of one to four indices, so each slice's first two batches have at most four vertices, each index format with and without restart, draws of 0, 1, 97 and random lengths from random, pooled, colliding, strip, distinct and marker values, a batch of restart markers followed by four batches with vertices while ``conn_ready`` is low, a guard draw, random draws, then for each index format four batches in a row whose only index that is not a restart marker is in lane 1 of its link beat, and a second guard draw whose batches end on a run of one bank
    * - ``+test=errors``
      - error responses and wrong ``l2_rlast``, the error count and status read during traffic, and a clear of the error count against one error beat moved a cycle at a time
    * - ``+test=backpressure``
@@ -539,7 +547,36 @@ last X replays. The batch four later goes to the same slice and brings X
 (first half of the draw) or a key of X's entry (second half) in lane 0, 1, 2
 or 3 of its first beat, whose other lanes avoid that bank. No other index of
 a batch is on X's entry, so a younger lookup that evicts X while it replays
-gives X two slots, which the slot rules forbid.
+gives X two slots, which the slot rules forbid. On the unit with registered
+slice ports, a run of ``formats`` with a monitor on the four crossbars,
+outside the bench, saw this draw bring a younger key to the guard only once,
+since the batch four later mostly reaches the crossbar after the last X has
+replayed.
+
+The second guard draw makes the meeting certain. It also has 32 batches of
+32-bit indices, each with its key X at position 4 and as its last index.
+Positions 8 to 93 are 12 keys of X's bank on 12 other entries, taken in
+turn, and position 94 is on another bank. Lookups on one bank resolve one a
+cycle, so the lane buffer fills and the batch four later is waiting in it
+when the batch ends. The run drains in the same order whatever came before
+it, and the last X is then the replay in queue entry 1 (Slice, section
+Crossbar and replay queue) when the next batch of the slice reaches the
+crossbar. That batch carries X (first half of the draw) or a key of X's
+entry (second half) in position 0, 1, 2 or 3, and its other three first
+positions on the other three banks. Since the 12 keys repeat only 12
+positions apart, a key never meets itself in a crossbar cycle, and a batch has
+about 20 vertices, so the vertex launch keeps up and the batch four later is
+sent in time. The monitor saw the younger lane guarded against queue entry 1
+in every slice and in each of the four lanes. The guard against queue entries
+2 and 3 is reached by ``reuse_conflict`` of the slice bench, not by the top
+bench.
+
+A batch records whether it has a vertex from the lanes of the link beats that
+carry it. The lone-vertex batches of ``formats`` have restart enabled, 3 to
+96 indices and one index that is not a marker, placed from the draw's offset
+in its group of four so that it lands in lane 1 of its beat. Four in a row in
+each format give every slice one, and its last connectivity beat must count
+one vertex.
 
 ``DRAW_COUNT`` is checked against a window. It is at least the count of
 draws completed some cycles before the request, and at most the draws
@@ -548,11 +585,12 @@ every draw accepted before it has completed (Spine, section Batcher).
 
 The sustained workload prints the unit's rate and each slice's cycles per
 batch over the steady state (batches 16 to 233), and fails when a slice
-takes more than 32 cycles a batch. All ten runs pass on the unit as it was
-before the slice ports were registered, which gave the figures below, and the
-idle reset sequences of ``reset_clk`` and ``reset_cfg`` pass on it in a
-direct Verilator run of the bench. The unit with registered slice ports and
-credits has not yet been run through this bench in the sign-off.
+takes more than 40 cycles a batch, the specification's figure at four banks,
+because 32 would need more spine storage than four scan chains hold (Spine,
+section Storage sizes). All ten runs pass on the unit with registered slice
+ports and credits in the sign-off
+(``signoff run signoff/vru.toml -j 4 --only lock,design,bench,mutants``),
+which gave the figures below.
 With ``scan_reset`` the top reaches 100% of lines and branches in the
 coverage check, against 99.3% of branches without it. The two reset
 bypasses of the slices are reached by that run but not observed at a port,
@@ -565,39 +603,56 @@ so a mutant there would survive.
    * - figure
      - value
    * - ``unit_indices_per_cycle``
-     - 13.71
+     - 10.67
    * - ``slice_batch_cycles`` (worst slice)
-     - 28.00
+     - 36.00
    * - ``slice_nw_batch_cycles``, ``slice_ne_batch_cycles``, ``slice_sw_batch_cycles``, ``slice_se_batch_cycles``
-     - 28.00 each
+     - 36.00 each
    * - ``cycles`` (draw to last beat)
-     - 1810
+     - 2312
    * - ``workload_start_ns``, ``workload_end_ns`` (window for power)
-     - 221.0, 1740.0
+     - 257.0, 2210.0
 
 Mutants of the top
 ~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/vru.toml --only mutants`` catches 27 of the 30
-mutants drawn over all modules (the bar is 26) and all 20 of the control
-logic (the bar is 14), in 343 s. Two of these were survivors before the
-tests above were added: a wrong reset value of a slot maximum in the
-connectivity buffer of the NE slice, caught by the short batches of
-``formats``, and a draw of no index counted before the earlier draws had
-completed, caught by the ``DRAW_COUNT`` reads of ``registers``. Three
-survive:
+``signoff run signoff/vru.toml -j 4 --only lock,design,bench,mutants``
+catches 29 of the 30 mutants drawn over all modules (the bar is 26) and 19
+of the 20 of the control logic (the bar is 14), in 834 s. The run before the
+lone-vertex batches and the second guard draw were added left five
+survivors, of which three are now answered. One of them was proved
+equivalent by the sign-off and replaced by another mutant of the draw.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why it stays
-   * - the SE slice's guard for lane 1 never sees a replay in queue entry 1
-     - logic of the hardened slice. The top bench does not reach that lane and entry pairing, but the slice bench does: a copy of the slice with this guard term removed fails ``reuse_conflict`` with a false hit on index 27.
-   * - the clock input of one link buffer entry's gate is inverted, so the entry is written half a cycle early
-     - an entry is written only after its row has left on the link and before the row is valid again, so no port can see the earlier write
-   * - the head pointer of the NW slice's lane buffer wraps to 12 to 15 instead of 0 to 3
-     - every use of the head adds to it and wraps, so 12 to 15 select the same entries as 0 to 3
+     - outcome
+   * - the NE slice's link reader never counts lane 1 of a beat as a vertex
+     - caught by the lone-vertex batches of ``formats``, which get a vertex count of 0
+   * - the SE slice's guard for lane 1 never matches a replay in queue entry 1
+     - caught by the second guard draw of ``formats``, where the younger lookup evicts X and the older batch gives X a second slot
+   * - the reset value of lane 1's slot maximum in the NE connectivity buffer has bit 2 set
+     - proved equivalent by the sign-off. The first row of every batch starts the maximum from 0 and not from the register, so the reset value is never read.
+
+The other two survive, and no sequence at the ports can tell either of them
+from the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it is equivalent
+   * - the clock gate of the NE slice's first vertex entry held open
+     - The gate only saves power. The entry's indices and last flags are read only in the cycle after a ``vret`` beat was captured, because the pool write and the count of last beats are both qualified by the captured valid. In a cycle with a beat on the pins the gate is open anyway, since a slice sends a beat only against a credit whose pool entry was assigned at the grant and is still waiting for it (Spine, section Vertex launch). The open gate loads the same values in every cycle in which they are read.
+   * - the SE slice's flag that marks a batch half as held set in every cycle
+     - the same change in the hardened slice, equivalent for the reasons given under Slice testbench, section Mutants
+
+The two survivors and the proved mutant were each applied by hand to a copy
+of the RTL, which was simulated in lockstep beside the unchanged unit, both
+starting from zeros, over all ten runs. Every output agreed in every cycle.
+The same lockstep build with the guard mutant finds a difference in
+``formats``.
 
 Reset simulation
 ----------------

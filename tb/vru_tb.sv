@@ -449,16 +449,15 @@ module vru_tb;
     end
   endfunction
 
-  // each batch ends on a run of indices of one bank, the body bank, whose
-  // lookups resolve one a cycle, so the lane buffer fills and the batch four
-  // later waits in it. The run drains in the same way whatever came before,
-  // and the batch's last index, its key X (also at position 4), is then the
-  // replay in queue entry 1 when the next batch of the slice reaches the
-  // crossbar. That batch brings X (first half of the draw) or a key of X's
-  // entry in lane 0, 1, 2 or 3 of its first four positions, the others on
-  // the other three banks. No other index of a batch is on X's entry.
+  // each batch ends on its key X (also at position 4) behind a run on X's
+  // bank, whose lookups resolve one a cycle, so the next batch of the slice
+  // waits in the lane buffer and the last X is the replay in queue entry 1
+  // when that batch reaches the crossbar. That batch brings X (first half of
+  // the draw) or a key of X's entry in one of its first four positions, the
+  // others on the other three banks. No other index of a batch is on X's entry.
   function automatic void tail_values(int unsigned count, ref bit [31:0] values[$]);
     bit [31:0] key[$];
+    bit [31:0] body[$];
     bit [31:0] early;
     int batches = int'(count / BATCH_SIZE);
     for (int b = 0; b < batches; b++) begin
@@ -497,8 +496,17 @@ module vru_tb;
       values.push_back(key[b]);
       for (int m = 1; m < 4; m++) values.push_back(tail_key(body_bank + 2'(m), key[b], early));
 
-      // the run on the body bank, then one index off it, then X again
-      for (int p = 8; p < BATCH_SIZE - 2; p++) values.push_back(tail_key(body_bank, key[b], early));
+      // the run on the body bank from 12 keys of 12 entries in turn, so that
+      // a key never meets itself in a cycle and the batch has few vertices,
+      // then one index off the bank, then X again
+      body.delete();
+      while (body.size() < 12) begin
+        bit fresh = 1'b1;
+        value = tail_key(body_bank, key[b], early);
+        foreach (body[k]) if (hash_key(body[k]) == hash_key(value)) fresh = 1'b0;
+        if (fresh) body.push_back(value);
+      end
+      for (int p = 8; p < BATCH_SIZE - 2; p++) values.push_back(body[(p - 8) % 12]);
       values.push_back(tail_key(body_bank + 2'(rng_draw.range(1, 3)), key[b], early));
       values.push_back(key[b]);
     end
