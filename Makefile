@@ -122,9 +122,15 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(BUILD)/stamps/cts.sum
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/route.sum
 	$(call openroad_stage,route)
 
-# repair on extracted parasitics, rerouting only what it touched
+# repair on extracted parasitics, rerouting only what it touched; a level that sets eco_rounds to 2 repairs the
+# first round's routed result once more
+ECO_ROUNDS = $(shell awk '$$1 == "set" && $$2 == "eco_rounds" {print $$3}' $(wildcard flow/$(LEVEL)/eco.tcl))
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/stamps/eco.sum
 	$(call openroad_stage,eco)
+	if [ "$(ECO_ROUNDS)" = 2 ]; then \
+	  mv $@ $(BUILD)/7_eco_1.odb; \
+	  ECO_INPUT=7_eco_1 $(OPENROAD) -log $(BUILD)/logs/7_eco_2.log flow/eco.tcl; \
+	fi
 
 # final database, netlist, parasitics of each corner and GDS
 $(BUILD)/8_final.odb: $(BUILD)/7_eco.odb $(BUILD)/stamps/final.sum

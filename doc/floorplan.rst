@@ -4,8 +4,8 @@ Floorplan
 The unit is two slices high and two slices wide, with the spine running
 north to south between the slices' pin edges. The floorplan is built by
 ``flow/vru/floorplan.tcl`` from the slice's abstract, so every figure below
-follows the abstract's size, 110.052 x 85.32 um. Positions are in um from the
-die's lower-left corner.
+follows the abstract's size, 115.668 x 89.64 um. Positions are in um from the
+die's lower-left corner, as the floorplan of ``top-trial-10`` placed them.
 
 Outline
 -------
@@ -22,38 +22,31 @@ signal pins.
      - derivation
      - value
    * - core width
-     - 2 x 110.052 + 100 (spine)
-     - 320.104, 320.058 on the site grid
+     - 2 x 115.668 + 76 (spine)
+     - 307.336, 307.314 on the site grid
    * - core height
-     - 2 x 85.32 + 12 (channel)
-     - 182.64, 182.52 in whole rows
+     - 2 x 89.64 + 12 (channel)
+     - 191.28, 191.16 in whole rows
    * - die
      - core and 2 x 1.08
-     - 322.264 x 184.80
+     - 309.496 x 193.44, 59,869 um2
    * - aspect ratio
-     - 322.264 / 184.80
-     - 1.74
+     - 309.496 / 193.44
+     - 1.60
 
-The spine is 100 um wide instead of the planned 70 um, because its placed
-cells did not fit at 70 um, nor at 90 um once the channels were closed to
-them (Specification, Unit size). After scan the spine's
-cells take 8,128 um2, 58% of the 13,961 um2 of rows that the spine and both
-channels offer once the slices, the return buffer and the keep-out are taken
-off the core. Placement and its repair bring them to 8,823 um2, or 63.2%.
-These figures are those of the 90 um spine. The aspect ratio is 1.74 against
-about 1.6 in the plan, which the floorplan check accepts within 10%.
+The spine is 76 um wide, which makes the die 1.6 times as wide as it is high
+and keeps it under the limit of 60,000 um2 (Specification, Unit size). The
+spine's standard cells take 6,461 um2 after placement, 53.6% of the
+12,052 um2 of rows that the spine and both channels offer once the slices,
+the return buffer and the keep-out are taken off the core (``top-trial-10``,
+placed on the views of ``slice-trial-6``).
 
 Global placement may not use the channels beyond a band of 5.4 um along each
 spine edge (soft blockages, which legalisation and repair buffers still use).
-With the channels open the placer spread about 5,600 spine cells (1,070 um2)
-along their whole 110 um length, link-buffer registers up to 87 um from the
+With the channels open, the placer of ``top-route-6`` spread about 5,600 spine
+cells along the channels' whole length, with registers up to 87 um from the
 spine, and the tree builder found no room for leaf buffers beside them, so 20
-clock pins had up to 112 ps of slew at TT (``top-route-6``). With the channels
-closed the placer raised its target density in a 90 um spine from 0.62 to
-0.75, and the detailed router then left about 1,700 violations in the return
-buffer's pin channel (``top-route-7``). A spine of 104 um held the cells at
-0.65 (trial ``top-cts-7c``) but gives an aspect of 1.77, beyond the check's
-10%, so the spine is 100 um.
+clock pins had up to 112 ps of slew at TT.
 
 Slices
 ------
@@ -71,20 +64,20 @@ M4 and M6 every 0.096 um from its lower-left corner.
      - pins between y
    * - ``u_slice_nw``
      - MY
-     - 1.080, 98.112
-     - 100.3 and 133.8
+     - 1.080, 102.528
+     - 104.7 and 138.2
    * - ``u_slice_ne``
      - R0
-     - 201.096, 98.112
-     - 100.3 and 133.8
+     - 192.726, 102.528
+     - 104.7 and 138.2
    * - ``u_slice_sw``
      - R180
-     - 1.080, 1.108
-     - 50.8 and 84.3
+     - 1.080, 1.200
+     - 55.2 and 88.7
    * - ``u_slice_se``
      - MX
-     - 201.096, 1.108
-     - 50.8 and 84.3
+     - 192.726, 1.200
+     - 55.2 and 88.7
 
 A slice's lower edge is chosen so that its pins fall on the top's M4 and M6
 tracks. Both levels lay their M6 tracks at an offset of 12 nm, the offset of
@@ -93,24 +86,32 @@ M4, in place of the kit's 16 nm. The north pair then stands on a multiple of
 another position of that period, and every pin of all four slices is exactly
 on track. With the kit's offsets no position put both layers of a mirrored
 slice on track, and the south pair's M6 pins stood 8 nm off, where the
-detailed router left about 2,300 violations (``top-route-3``). The channel between the pairs is 98.112 - 86.428 =
-11.68 um high.
+detailed router left about 2,300 violations (``top-route-3``). The channel
+between the pairs is 102.528 - 90.840 = 11.69 um high.
+
+The registers on the slice ports are held to the distances given in
+Specification, Floorplan. After global placement ``flow/boundary.tcl`` draws
+each of them to within 7 um of its pin, along the line to where the placer
+put it, and the floorplan check (``scripts/check_floorplan.tcl``) measures
+them at both levels. The first attempt of ``slice-trial-6`` moved them onto
+the pins themselves, which packed about 330 registers into a band 4 um wide
+along the pin edge, and global routing stopped there with congestion.
 
 Keep-out
 --------
 
 The process and thermal monitor keep-out is 25 x 30 um, centred on the spine
-axis (x = 156.114) at 50 um above the core's south edge, 51.08 um above the
-die's. It spans x 143.614 to 168.614 and y 36.08 to 66.08, and lies in the
+axis (x = 154.737) at 50 um above the core's south edge, 51.08 um above the
+die's. It spans x 142.237 to 167.237 and y 36.08 to 66.08, and lies in the
 south half of the spine between the south slices' pin groups, level with
-their lower 15 um. It is a routing obstruction on M1 to M6 and a hard
+their lowest 11 um. It is a routing obstruction on M1 to M6 and a hard
 placement blockage. Each layer's obstruction is widened outwards to that
-layer's nearest tracks, at most one pitch (x 143.580 to 168.636 on M5 and
-M6). With the edges between tracks (x = 168.614 lies 18 nm off the M5 grid),
-nine of the last ten detailed-route violations of ``top-route-5`` stood on
-the east edge. The placement blockage has a halo of 1.08 um (20 sites, four
-rows), so that cells, their pin vias and the rails' ends keep clear of the
-obstruction, and spans x 142.534 to 169.694 and y 35.0 to 67.16. The rows
+layer's nearest tracks, at most one pitch (x 142.236 to 167.244 on M5 and
+M6). When its edges stood between tracks, nine of the last ten detailed-route
+violations of ``top-route-5`` were on the east edge. The placement blockage
+has a halo of 1.08 um (20 sites, four rows), so that cells, their pin vias
+and the rails' ends keep clear of the obstruction, and spans x 141.157 to
+168.317 and y 35.0 to 67.16. The rows
 through it are cut at its edges, because the tap insertion cuts rows only at
 macros. M7 and the top's M7 to M9 straps cross it.
 
@@ -121,8 +122,10 @@ The eight ``fakeregfile_64x64`` stand at the north end of the spine, next to
 the L2 pins, in two rows of four columns. They are taken in the order of their
 instance names, the first four in the upper row. Their pins are on their left
 edge in R0, so the MY column of each pair faces the R0 column across a pin
-channel of 29.98 um, and the pairs stand back to back 2.17 um apart. Each
-outer column is 2.16 um from the slice beside it.
+channel of about 18.0 um (17.99 um in the west pair and 18.05 um in the east
+pair, after each column is snapped to the site grid), and the pairs stand
+back to back 2.17 um apart. The outer columns stand 2.16 um from the west
+slices and 2.17 um from the east ones.
 
 .. list-table::
    :header-rows: 1
@@ -132,20 +135,20 @@ outer column is 2.16 um from the slice beside it.
      - x
    * - 0 and 4
      - MY
-     - 113.292
+     - 118.908
    * - 1 and 5
      - R0
-     - 151.632
+     - 145.260
    * - 2 and 6
      - MY
-     - 162.162
+     - 155.790
    * - 3 and 7
      - R0
-     - 200.556
+     - 182.196
 
-The upper row stands at y = 155.568 and the lower row at 127.008, 0.56 um
+The upper row stands at y = 164.208 and the lower row at 135.648, 0.56 um
 apart. Both heights put every SRAM pin on an M4 track. The lower row ends
-6.8 um below the top of the north slices' pin groups, so those pins reach the
+2.6 um below the top of the north slices' pin groups, so those pins reach the
 spine on M6 over the outer columns.
 
 Pins
@@ -167,39 +170,39 @@ tracks is taken over that region on both layers.
      - used
    * - north
      - ``l2_rdata`` of columns 0, 1, 4 and 5
-     - x 122.15 to 151.13
+     - x 127.77 to 144.76
      - M5, M7
      - 256
-     - 603 + 452
-     - 24%
+     - 354 + 265
+     - 41%
    * - north
      - ``l2_rdata`` of columns 2, 3, 6 and 7
-     - x 171.02 to 200.06
+     - x 164.65 to 181.70
      - M5, M7
      - 256
-     - 604 + 453
-     - 24%
+     - 356 + 266
+     - 41%
    * - north
      - other ``l2_*``, ``clk``, ``rst_n``
-     - x 111.63 to 210.63
+     - x 117.25 to 192.23
      - M5, M7
      - 70
-     - 2,062 + 1,547
-     - 2%
+     - 1,562 + 1,172
+     - 3%
    * - west
      - ``draw_*``, ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
-     - y 86.93 to 97.61
+     - y 91.34 to 102.03
      - M4, M6
      - 203
-     - 223 + 167
+     - 223 + 168
      - 52%
    * - south
      - ``vtx_*``, ``conn_*``, ``scan_*``
-     - x 111.63 to 210.63
+     - x 117.25 to 192.23
      - M5, M7
      - 526
-     - 2,062 + 1,547
-     - 15%
+     - 1,562 + 1,172
+     - 19%
 
 The east edge has no pins. A port that matches none of these patterns stops
 the floorplan.
@@ -214,7 +217,7 @@ Pins are placed twice, by ``flow/vru/pins.tcl``. The floorplan places them
 before any cell is placed, so that the grid and the timing checks have them.
 Placement places them again after global placement and the scan stitching,
 within the same regions, next to the cells that they serve. Placing them
-again took the worst setup slack from -10.7 ps to -0.4 ps.
+again took the worst setup slack of ``top-place-1`` from -10.7 ps to -0.4 ps.
 
 Power grid
 ----------
@@ -263,7 +266,7 @@ macro and its halo.
    * - M9
      - vertical
      - 1.6, 1.06 apart
-     - about 11.1
+     - about 11.3
      - mesh and supply pins, with a pair astride each slice's centre line
 
 Over the spine the M7 pairs cover 12% of the M7 tracks (10% under a strap).
@@ -306,7 +309,8 @@ to 2% of the supply, on top of the slice's own 1%.
      - return buffer SRAM centres
 
 The last row is the sign-off run on ``top-route-9``, recorded in Run records,
-Top routing.
+Top routing. Both runs were made on the earlier outline of 322.264 x
+184.8 um, and the drop on the present outline has not been analysed.
 
 Constraints
 -----------
@@ -388,51 +392,38 @@ that arrival a requirement on the neighbouring registers.
 Placed result
 -------------
 
-The figures below are from ``make LEVEL=vru place`` with 4 threads (run
-``top-place-1``). They rest on the slice's placed abstract and on the
-typical-only SRAM Liberty, so the timing figures are estimates. Clocks are
-ideal, and hold at the fast corner is given for information only. The run
-counted the ``clk`` budgets from a virtual clock with the same latency as the
-ideal ``clk``, which times every path as the present constraints do before
-the tree.
+The figures below are from ``top-trial-10``, the top placed with 4 threads on
+the views of ``slice-trial-6`` (Run records, Registered boundary). They rest
+on the typical-only SRAM Liberty, so the timing figures are estimates. Clocks
+are ideal.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - spine cells after synthesis
-     - 45,631, of which 13,750 flops and 247 clock gates
-   * - spine cells placed, taps excluded
-     - 47,105, with 5,750 buffers and one lockup latch
-   * - taps
-     - 2,782
-   * - standard cell area after scan, placed
-     - 8,128 um2, 8,823 um2
-   * - standard cells over the rows of the spine and channels
-     - 63.2% of 13,961 um2
-   * - utilization, slices and SRAMs counted as macros and taps included
-     - 85.4%
+   * - spine after synthesis
+     - 43,412 cells, of which 7,645 flops, and 7,419 um2 with the eight SRAMs
+   * - spine's standard cells after placement
+     - 6,461 um2, 53.6% of 12,052 um2 of rows
+   * - utilization, slices and SRAMs counted as macros, taps excluded
+     - 84.8%
    * - worst setup slack (SS)
-     - -0.4 ps, one endpoint
-   * - worst hold slack (FF), before the tree
-     - -4.2 ps, 43 endpoints, total -72.1 ps
-   * - slew, capacitance and fanout violations
-     - none
-   * - SLVT cells
-     - 0%
+     - -36.1 ps
+   * - boundary pins (floorplan check)
+     - 1,220 joining registers alone, each within 20 um where it joins four
+       or fewer, and 128 slice outputs unread
 
-The spine's flops are mostly storage: 4,448 in the link buffers, 3,499 in the
-connectivity buffers and 2,596 in the vertex queues. The failing setup path
-starts at ``vtx_ready`` and ends at ``u_spine.u_vertex.vertex_sent[6]``,
-through the carry chain of a 7-bit counter. The hold endpoints are the write
-data inputs of the return buffer's SRAMs, whose hold requirement is about
-50 ps, and are left for the repair after the tree.
+The failing setup paths end at the drain's output gate enable and at the
+vertex launch. Their sources, the connectivity rings and the first vertex
+entries, stand beside the slices' pins. The unread slice outputs are the slot
+fields of ``vret_data`` and bit 7 of each slot code, which the spine does not
+keep.
 
 Scan chains
 ~~~~~~~~~~~
 
-The chains of the current layout (``top-route-4`` and ``slice-route-4``):
+The chains of ``top-trial-10`` and ``slice-trial-6``:
 
 .. list-table::
    :header-rows: 1
@@ -442,14 +433,14 @@ The chains of the current layout (``top-route-4`` and ``slice-route-4``):
      - flops each
    * - 0, 1, 3
      - spine
-     - 3,410
+     - 1,902, 1,902, 1,901
    * - 2
      - spine
-     - 3,448 (3,410 ``clk`` flops with the 38 ``cfg_clk`` flops inside,
+     - 1,940 (1,902 ``clk`` flops with the 38 ``cfg_clk`` flops inside,
        between two lockup latches)
    * - 4k+4 to 4k+7
      - slice k
-     - 959, 959, 959, 957
+     - 1,170, 1,170, 1,170, 1,168
 
 The 38 ``cfg_clk`` flops join chain 2 where it passes nearest them. A
 ``DLLx1_ASAP7_75t_R`` lockup latch on the launching flop's clock stands at
@@ -458,13 +449,11 @@ each change of clock, and the chain starts and ends on ``clk`` flops.
 Open
 ~~~~
 
-* The spine's four chains hold 3,428 to 3,466 flops, over the limit of
-  2,000. The floorplan check reports them as open, since they stand in
-  ``signoff/pending`` under ``vru_scan_chain_length``.
-* The unit is 322.3 x 184.8 um, larger than the plan's 290 x 182 um, because
-  the spine is 100 um wide.
-* One setup endpoint fails by 0.4 ps.
+* The top has been placed on the trial slice's views, not on those of the
+  routed ``slice-route-6``, which has the same outline.
+* Setup after placement misses by 36.1 ps.
 * The expected mean clock arrival is an estimate at TT and FF, and at SS it
   is the tree's budget, not a measurement.
-* Nothing after placement has been run at the top: no clock tree, routing,
-  extraction, flat timing across both levels or drop analysis.
+* Nothing after placement has been run at the top on the present outline: no
+  clock tree, routing, extraction, flat timing across both levels or drop
+  analysis.

@@ -483,11 +483,11 @@ Slice floorplan
 Size
 ~~~~
 
-The die is 110.052 x 85.32 um and the core 108.972 x 83.16 um (2,018 sites
-by 308 rows, 9,062 um2), with a margin of 0.54 um on the east and west and
-1.08 um on the north and south. This is the planned 110 x 85 um, which the
-first placed slice confirms at about 54% once routed (Specification, Slice
-size).
+The die is 115.668 x 89.64 um and the core 114.588 x 87.48 um (2,122 sites
+by 324 rows, 10,024 um2), with a margin of 0.54 um on the east and west and
+1.08 um on the north and south (``flow/vru_slice/config.tcl``). The routed
+slice stands at 55.65% of this core (``slice-route-6``), and the size is
+derived in Specification, Slice size.
 
 Macros
 ~~~~~~

@@ -1,8 +1,10 @@
 Integration
 ===========
 
-Itaipu-VRU is delivered as one hard block ``vru`` of 322.3 x 184.8 um, with
-its four slices and the spine inside. It needs two clocks, two resets, an
+Itaipu-VRU is delivered as one hard block ``vru`` of 309.496 x 193.44 um
+(59,869 um2). Its four slices stand in the corners, NE in R0, NW in MY, SE
+in MX and SW in R180, with their pin edges on the 76 um spine that runs north
+to south through the middle. It needs two clocks, two resets, an
 AXI4 read port to the L2 and a source of draw commands, and it gives the
 vertices and the connectivity of every draw on its south edge. The ports and
 their protocols are specified in the Interface document. This page gives what
@@ -115,22 +117,22 @@ Pins
      - edge
    * - L2 read, AXI4
      - ``l2_ar*``, ``l2_r*``, ``clk``, ``rst_n``
-     - north, within the spine's 100 um
+     - north, within the spine's 76 um
    * - draw command
      - ``draw_valid``, ``draw_ready``, ``draw_data``
-     - west, within the 11.68 um channel between NW and SW
+     - west, within the 11.69 um channel between NW and SW
    * - register port
      - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
      - west, within the same channel
    * - vertex launch
      - ``vtx_valid``, ``vtx_ready``, ``vtx_data``
-     - south, within the spine's 100 um
+     - south, within the spine's 76 um
    * - connectivity
      - ``conn_valid``, ``conn_ready``, ``conn_data``
-     - south, within the spine's 100 um
+     - south, within the spine's 76 um
    * - scan
      - ``scan_enable``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - south, within the spine's 100 um
+     - south, within the spine's 76 um
 
 The west pins are on M4 and M6 and the north and south pins on M5 and M7. The
 unit uses M1 to M7 for signals and M8 and M9 for its grid, so the chip routes

@@ -723,18 +723,28 @@ separately.
 Floorplan
 ---------
 
-The unit is 322.3 x 184.8 um. The spine, 100 um wide, runs vertically through
-its centre, with two slices on each side. Each slice is 110.052 x 85.32 um
-and has all its pins on its spine edge, grouped towards the corner nearest
-the unit's centre. The slices are placed NE in R0, NW in MY, SE in MX and SW
-in R180, so that the four links meet near the middle of the spine. The
-channel between the north and south slice on each side is 11.68 um high.
+The unit is 309.496 x 193.44 um (59,869 um2, 1.60 to 1). The spine, 76 um
+wide, runs vertically through its centre, with two slices on each side. Each
+slice is 115.668 x 89.64 um and has all its pins on its spine edge, grouped
+towards the corner nearest the unit's centre. The slices are placed NE in
+R0, NW in MY, SE in MX and SW in R180, so that the four links meet near the
+middle of the spine. The channel between the north and south slice on each
+side is 11.69 um high.
+
+Every register on a slice port stands within 10 um of its pin in the slice,
+and within 20 um of the slice's pin at the top, so that the port budgets hold
+in all four contexts. The distance is taken in x plus y from the register's
+centre. A register counts as on the port when the port reaches it directly
+or through buffers and inverters, and a port that reaches more than four
+registers (a connectivity ring) is left to the placer.
 
 The return buffer stands at the north end of the spine, next to the L2 pins,
-so that the 512-bit return does not cross the keep-out. Its SRAMs stand in R0
-and MY. Decode and the batcher sit at the centre, where the four links meet.
-The drain and the southern staging sit at the south end, and the register
-block sits by the west channel.
+so that the 512-bit return does not cross the keep-out. Its eight SRAMs stand
+in two rows of four, in R0 and MY, each MY column facing an R0 column across
+a pin channel. The buffers that hold the spine's side of each slice port
+(Slice boundary) stand beside that slice's pins, near the middle of the
+spine. The drain and the southern staging sit at the south end, and
+the register block sits by the west channel.
 
 The process and thermal monitor keep-out is 25 um wide and 30 um high,
 centred on the spine's axis with its centre 51.1 um above the unit's south
@@ -766,72 +776,82 @@ The Floorplan document holds the placement of every macro and block.
 Slice size
 ~~~~~~~~~~
 
-The slice was first sized from an estimate of its cells at 8 banks, to about
-110 x 85 um. At 4 banks its size is checked against the first placed slice
-(run ``slice-place-1``). After scan its standard cells take 3,321 um2, and
-placement with its repair brings them to 3,531 um2, 6.3% more. The first
-estimate's allowance of 15% over the cells after scan, for the tree and all
-repair, leaves about 290 um2 for the tree and the repair after it. Hold
-buffers on the 392 data, address and enable inputs of the six SRAMs (write
-masks excluded) add about 113 um2, at the first estimate's rate of 180 um2
-for 624 inputs. With 970 um2 of macros the routed slice holds about 4,900
-um2.
+The slice is sized from its routed area. Synthesized at 4 banks with its
+boundary registers, it takes 4,519 um2, of which 970 um2 are its six SRAMs.
+Scan, the clock tree, repair and hold buffers bring the routed slice to
+5,578 um2 (run ``slice-route-6``), 23% more. A core that holds this at 54 to
+56% lies between
 
 .. math::
 
-   \frac{3531 + 290 + 113 + 970}{0.54} \approx 9\,080\ \mathrm{um^2}
+   \frac{5578}{0.56} \approx 9\,960\ \mathrm{um^2}
+   \quad\mathrm{and}\quad
+   \frac{5578}{0.54} \approx 10\,330\ \mathrm{um^2}
 
-The core of the 110.052 x 85.32 um die is 108.972 x 83.16 um, 9,062 um2, so
-the routed slice is expected at about 54% and the die is kept. The placed
-slice stands at 49.7%. Utilization is the area of standard cells (fill, decap
-and taps excluded) and macros over the core area, measured on the routed
-database, and must land within 2 points of 54%. The growth after placement
-is an estimate until the slice is routed, and the routed slice sets the size
-again before the top's floorplan is frozen.
+The core is 114.588 x 87.48 um (2,122 sites by 324 rows, 10,024 um2). With
+margins of 0.54 um on the east and west and 1.08 um on the north and south,
+the die is 115.668 x 89.64 um, 10,368.5 um2 and 1.29 to 1. The die must not
+exceed 10,400 um2, which allows a core of at most about 10,060 um2 at this
+aspect, so this routed area cannot stand below about 55.5%. The routed slice
+stands at 55.65% (5,578.4 of 10,024.2 um2), which leaves about 35 um2 of
+cells before 56%.
+
+Utilization is the area of standard cells (fill, decap and taps excluded)
+and macros over the core area, measured on the routed database, and must
+land within 2 points of 54%.
+
+The slice was 110.052 x 85.32 um before its ports were registered. The
+141-bit link input register, the credit logic and the 32-lane buffer raised
+its synthesized area from 4,120 to 4,519 um2, and the outline grew with it.
 
 Unit size
 ~~~~~~~~~
 
-Two slices high with a channel of at most 12 um, the core is 2 x 85.32 + 12
-= 182.64 um high, and the die 184.8 um with a margin of 1.08 um on each side.
-The width is set by the spine.
+The unit is two slices high with a channel of at most 12 um between them.
+The core is 2 x 89.64 + 12 = 191.28 um high, 191.16 um in whole rows, and the
+die 193.44 um with a margin of 1.08 um on each side. Each slice stands where
+its pins fall on the top's tracks, which leaves a channel of 11.69 um. At 1.6
+times the height the die is 309.5 um wide, and the spine takes what the
+slices and the margins leave:
 
-The spine synthesizes to 45,631 cells with 13,750 flops, against the estimate
-of 16,000 cells. The link buffers hold 4,448 flops, the connectivity buffers
-about 3,500 and the vertex queues about 2,600. After scan and placement repair
-its cells take 8,823 um2 (run ``top-place-1``). At the planned width of 70 um
-these cells filled 86% of the free rows, spilled into the channels, and
-detailed placement failed on 82 cells.
+.. math::
 
-Each um of spine width adds 182.5 um2 of rows, the core's height. The spine
-and the two channels offer 13,961 um2 of rows at 90 um, once the slices, the
-return buffer and the keep-out are taken off. Keeping the spine's cells
-within the placement density of 0.70 needs 8,823 / 0.70 = 12,600 um2 of
-rows, which a spine of 83 um gives. A spine of 90 um held them at 63.2% of the
-rows while the placer could spill into the channels. With the channels closed
-to global placement (Floorplan, Outline) a spine of 90 um was packed at
-0.75, and the detailed router could not clear the return buffer's pin channel
-(``top-route-7``), so the spine is 100 um wide, which adds 1,825 um2 of rows
-and widens each of the return buffer's pin channels by 5 um. The unit is
-then 2 x 110.052 + 100 + 2 x 1.08 = 322.3 um wide, 1.74 times its height,
-against about 290 x 182 um and 1.6 in the first plan. The floorplan check
-accepts the aspect within 10% of 1.6, and the larger unit is open.
+   309.5 - 2 \times 1.08 - 2 \times 115.668 \approx 76\ \mathrm{um}
 
-The aspect of "about 1:1.3" can also be read as slices taller than wide, 85 x
-110 um. The unit would then be 232 um high and about 371 um wide, and the
-spine about 200 um wide. Its cells and SRAMs, about 10,700 um2, would fill
-only about 23% of it, too little to keep the spine's wires short, so that
-reading is not used.
+The die is then 309.496 x 193.44 um, 59,869 um2 and 1.60 to 1. It must not
+exceed 60,000 um2.
+
+The spine fits in that width. The flow's synthesis (run ``top-trial-10``)
+gives it 43,412 cells with 7,645 flops, against the estimate of 16,000 cells,
+and 7,419 um2 with its eight SRAMs. Placed on the views of the trial slice
+(``top-trial-10``), its standard cells take 6,461 um2, 53.6% of the
+12,052 um2 of rows that the spine and the two channels offer once the
+slices, the return buffer and the keep-out are taken off. Each um of spine
+width adds about 191 um2 of rows.
+
+The spine was earlier 100 um wide. It held 13,678 flops, and its cells took
+about 8,800 um2 after scan and repair, which made the unit 322.264 x 184.8 um
+and 1.74 to 1. The link readers, which read the return buffer in place of
+link buffers, and buffers sized to the scan budget brought it down.
+
+The aspect of "about 1:1.3" can also be read as slices taller than wide,
+89.64 x 115.668 um. At 1.6 to 1 the unit would then be about 393 x 245 um,
+about 96,000 um2, and its spine about 211 um wide, which its cells and SRAMs
+would fill to only about 16%. That reading exceeds the area limit and leaves
+the spine's wires long, so it is not used.
 
 West pins
 ~~~~~~~~~
 
 ASAP7 has no horizontal signal layer above M6. M7 is vertical and M8 carries
 power, and the slices use M1 to M6, so a west pin reaches the spine only
-through the channel between NW and SW. Its 11.68 um, less 0.5 um at each
-end, hold 223 tracks on M4 at 48 nm and 167 on M6 at 64 nm, 390 in all, for
-the 203 west pins. The north and south pins have the spine's 100 um on M5
-and M7, about 3,600 tracks, for 582 and 526 pins.
+through the channel between NW and SW. Its 11.69 um, less 0.5 um at each
+end, hold 223 tracks on M4 at 48 nm and 168 on M6 at 64 nm, 391 in all, for
+the 203 west pins. The north and south pins have the spine's 76 um on M5 and
+M7, less 0.5 um at each end, 1,562 and 1,172 tracks, 2,734 in all, for 582
+and 526 pins. The 512 ``l2_rdata`` pins stand over the return buffer's two
+pin channels, 256 over each, which hold 619 and 622 tracks. The track
+counts are taken on the floorplan of ``top-trial-10``.
 
 Targets
 -------

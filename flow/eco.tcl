@@ -1,6 +1,8 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_design $build/7_route.odb
+# a second round repairs the first round's result (ECO_INPUT=7_eco_1, see the Makefile)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_route"}]
+load_design $build/$eco_input.odb
 source flow/report.tcl
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
@@ -118,7 +120,7 @@ if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists ec
     return $count
   }
   set routed [odb::dbDatabase_create]
-  odb::read_db $routed $build/7_route.odb
+  odb::read_db $routed $build/$eco_input.odb
   set routed_block [[$routed getChip] getBlock]
   set unwired [unwired_nets $routed_block]
   foreach {name master_name} $swaps {

@@ -70,7 +70,7 @@ puts [format "after the repairs on this copy: setup %.1f ps, hold %.1f ps, slew 
 
 # the fresh copy
 set fresh [odb::dbDatabase_create]
-odb::read_db $fresh $build/7_route.odb
+odb::read_db $fresh $build/$eco_input.odb
 set fresh_block [[$fresh getChip] getBlock]
 set touched [dict create]
 proc touch {net} {

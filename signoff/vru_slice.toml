@@ -27,6 +27,11 @@ what = "constant_output"
 names = ["vret_data[32]", "vret_data[33]", "vret_data[73]", "vret_data[112]"]
 reason = "the two low bits of lane k's slot field are k itself, or 0 on an empty lane, so the bits that are 0 in k are always 0"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice registers rst_n at its pin in every mode and needs no reset bypass in test, since that register is on a scan chain; the port stays so that every slice takes the top's scan controls alike"
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
