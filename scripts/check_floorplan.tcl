@@ -399,13 +399,8 @@ proc boundary_reach {net skip depth} {
   return [list $registers $logic]
 }
 
-set boundary_placed 0
-foreach inst [$block getInsts] {
-  if {[boundary_sequential $inst] && [$inst isPlaced]} {
-    set boundary_placed 1
-    break
-  }
-}
+# standard cells stand at the origin until global placement, so only a placed stage's database is judged
+set boundary_placed [regexp {(^|/)[5-8]_[^/]*\.odb$} $database]
 set boundary_free [concat {clk cfg_clk rst_n scan_enable scan_mode} {scan_in*} {scan_out*}]
 proc boundary_free_name {name} {
   foreach pattern $::boundary_free {
@@ -414,7 +409,7 @@ proc boundary_free_name {name} {
   return 0
 }
 if {!$boundary_placed} {
-  puts "boundary registers: not judged, no register is placed yet"
+  puts "boundary registers: not judged before placement"
 } else {
   # at the top a spine stage holds up to 141 flops beside pins 0.2 um apart, which legalisation spreads further
   set boundary_limit [expr {$level eq "vru_slice" ? 10.0 : 20.0}]
