@@ -391,6 +391,36 @@ an estimate.
      - not routed
      - 48,330
      - Placement of both levels
+   * - ``slice-trial-6``
+     - slice, boundary registers
+     - final (``THREADS=4``)
+     - -9.7
+     - -37.6
+     - 0
+     - 0
+     - 0
+     - 10,368
+     - Registered boundary
+   * - ``slice-route-6``
+     - slice, boundary registers
+     - final and sign-off (``THREADS=8``, two eco rounds)
+     - +16.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,368
+     - Registered boundary
+   * - ``top-trial-10``
+     - top, 76-um spine, on ``slice-trial-6``
+     - placement (``THREADS=4``)
+     - -36.1
+     - -439.2
+     - -33.6
+     - not routed
+     - not routed
+     - 59,869
+     - Registered boundary
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).
@@ -410,3 +440,4 @@ committed.
    scan-shift
    slice-route
    top-route
+   boundary

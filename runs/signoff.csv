@@ -21,20 +21,21 @@ vru,setup_slack_ns,0.012151
 vru,synth_cells,45660
 vru,timed_endpoints,58786
 vru,wire_length_um,601927
-vru_slice,bench_allnew_batch_cycles,27.67
-vru_slice,bench_batch_cycles,24.17
-vru_slice,bench_code_latency_cycles,6
-vru_slice,bench_distinct_batch_cycles,37.75
+vru_slice,bench_allnew_batch_cycles,28.67
+vru_slice,bench_batch_cycles,24
+vru_slice,bench_code_latency_cycles,7
+vru_slice,bench_distinct_batch_cycles,38.67
+vru_slice,bench_groups_batch_cycles,25.08
 vru_slice,bench_sharing_excess_cycles,1
-vru_slice,cell_area_um2,3962.71
-vru_slice,core_area_um2,9062.11
-vru_slice,die_area_um2,9389.64
+vru_slice,cell_area_um2,4554.06
+vru_slice,core_area_um2,10024.2
+vru_slice,die_area_um2,10368.5
 vru_slice,excepted_endpoints,0
 vru_slice,exceptions,4
-vru_slice,hold_slack_ns,0.01587
+vru_slice,hold_slack_ns,0.005135
 vru_slice,period_ns,1
-vru_slice,power_mw,53.4978
-vru_slice,setup_slack_ns,0.000436
-vru_slice,synth_cells,25424
-vru_slice,timed_endpoints,16712
-vru_slice,wire_length_um,182377
+vru_slice,power_mw,55.4415
+vru_slice,setup_slack_ns,0.016804
+vru_slice,synth_cells,27763
+vru_slice,timed_endpoints,20088
+vru_slice,wire_length_um,211867

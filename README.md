@@ -15,8 +15,8 @@ sides, with credits on the slice interfaces, the links read straight from the
 return buffer, and the spine's buffers sized to its scan budget (the revision
 of the specification and its design review). The slice with boundary
 registers is routed to GDS (`slice-route-6`, 115.668 x 89.64 um) and passes
-every sign-off check but the record of its main figures, which it renews
-(SIGNOFF FAIL on `record` alone before the run with `--record`). The top on
+the sign-off command (SIGNOFF PASS, 28 checks, setup +16.8 ps, hold +5.1 ps,
+recorded in `runs/signoff.csv`). The top on
 that slice (309.496 x 193.44 um, 1.60 to 1, spine 76 um) has been placed on a
 trial slice (`top-trial-10`), where the spine's four scan chains hold 1,902
 to 1,940 flops. It has not yet been routed, so the unit's sign-off, flat
@@ -40,7 +40,7 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup, +5.1 ps hold (sign-off); top not yet routed | `slice-route-6` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top not yet signed off | `slice-route-6` |
 | slice batch time, strip-ordered list | at most 32 cycles alone; 40 in the unit at 4 banks | 24.00 cycles (slice bench); 36.00 on every slice in the unit | slice bench `workload`; unit bench `workload` (`fn-top`) |
 | unit rate | about 12 indices a cycle at 32 cycles a batch | 10.67 | unit bench `workload` (`fn-top`) |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8, first design) | `slice-synth-hb4`, `slice-synth-hb8` |
@@ -55,9 +55,9 @@ estimates. Placement figures have ideal clocks.
 | I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; flat timing and the rebudget not yet run on this design | |
 | SLVT share | at most 35% a level | slice 0% | `slice-route-6` |
 | skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 291.6 ps insertion, 63.7 ps skew at SS; flat not yet run | `slice-route-6` |
-| static IR drop | 1% slice, 2% top | slice within 1% (sign-off `ir` passes) | `slice-route-6` |
+| static IR drop | 1% slice, 2% top | slice 0.87% | `slice-route-6` |
 | coverage | 90% of lines and branches a level | 100% lines and branches at both levels | `cov-top`, `cov-slice` at 676dfd9 |
-| sign-off | SIGNOFF PASS at every level | slice: every check passes but `record` before renewal; top not yet routed | `slice-route-6` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 checks); top not yet signed off | `slice-route-6` |
 
 Open misses stand in `signoff/pending` with their figures.
 
