@@ -22,4 +22,5 @@ is built for 1.0 GHz in the ASAP7 PDK.
    verification
    design_review
    integration
+   pin_order
    flat_timing

@@ -94,7 +94,7 @@ expect_failure gds "GDS without ENDLIB" '^error: .* does not open with a HEADER 
 if [ "$level" = vru_slice ]; then
   copy_views moved
   table=$out/moved/pin_order.rst
-  awk -F, -v OFS=, 'NR == 8 {$6 = sprintf("%.3f", $6 + 0.1)} {print}' "$table" > "$table.new"
+  awk -F, -v OFS=, 'NR == 11 {$6 = sprintf("%.3f", $6 + 0.1)} {print}' "$table" > "$table.new"
   mv "$table.new" "$table"
   expect_failure moved "pin table with a moved pin" '^error: pin order: rst_n at [0-9.]+ where the abstract gives'
 
