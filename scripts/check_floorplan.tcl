@@ -399,8 +399,18 @@ proc boundary_reach {net skip depth} {
   return [list $registers $logic]
 }
 
-# standard cells stand at the origin until global placement, so only a placed stage's database is judged
-set boundary_placed [regexp {(^|/)[5-8]_[^/]*\.odb$} $database]
+# standard cells have no placement until global placement (taps and tie cells aside), so the rule is judged
+# once most registers are placed
+set boundary_registers 0
+set boundary_placed_registers 0
+foreach inst [$block getInsts] {
+  if {![boundary_sequential $inst]} continue
+  incr boundary_registers
+  if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+    incr boundary_placed_registers
+  }
+}
+set boundary_placed [expr {$boundary_registers > 0 && $boundary_placed_registers > $boundary_registers / 2}]
 set boundary_free [concat {clk cfg_clk rst_n scan_enable scan_mode} {scan_in*} {scan_out*}]
 proc boundary_free_name {name} {
   foreach pattern $::boundary_free {
