@@ -150,7 +150,8 @@ if [ "$self_test" = 0 ]; then
 fi
 
 # bad input: the slice netlist with the first flop of chain 1 bypassed, one SI pin moved onto the net before it,
-# must fail on chain 1 with the pattern one clock early and give the same lines as the clean netlist elsewhere
+# must fail on chain 1 with the pattern one clock early and give the same lines as the clean netlist elsewhere.
+# Every flop shifts through its inverting output, so the shorter chain may also turn the pattern over
 out=build/scan/self_test
 rm -rf "$out"
 first=$(sed -n 's/^chain 1 .* first \([^ ]*\) last .*/\1/p' build/vru_slice/reports/5_scan_chains.txt)
@@ -166,7 +167,7 @@ grep -E '^(chain|SCAN)' "$out/bypass/run.log"
 others_clean=$(grep -E '^chain [0-9]+ ' "$out/clean/run.log" | grep -v '^chain 1 ')
 others_bypass=$(grep -E '^chain [0-9]+ ' "$out/bypass/run.log" | grep -v '^chain 1 ')
 if grep -q '^exit 0$' "$out/bypass/run.log" && grep -q '^SCAN FAIL' "$out/bypass/run.log" && ! grep -q '^SCAN PASS' "$out/bypass/run.log" &&
-  grep -q "^chain 1 (slice) .*pattern out after $((length - 1)) clocks, FAIL$" "$out/bypass/run.log" &&
+  grep -E -q "^chain 1 \\(slice\\) .*pattern out after $((length - 1)) clocks( inverted)?, FAIL$" "$out/bypass/run.log" &&
   [ -n "$others_clean" ] && [ "$others_clean" = "$others_bypass" ]; then
   echo "SCAN SELF-TEST PASS: the slice with chain 1 one flop short fails on chain 1, the other chains read as on the clean netlist"
   exit 0
