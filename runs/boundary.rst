@@ -169,3 +169,69 @@ The 128 unread outputs are the slot fields of ``vret_data`` and bit 7 of each
 slot code, which the spine does not keep. Setup after placement was -36.1 ps,
 at the drain's output gate enable and the vertex launch, whose sources (the
 rings and the first vertex entries) now stand beside the slices' pins.
+
+``top-route-10``: the top on ``slice-route-6``
+-----------------------------------------------
+
+The top was built from its sources on ``slice-route-6``'s views at
+``THREADS=12`` (309.496 x 193.44 um, spine 76 um). Its detailed route had
+not finished when this record was written, so it has no routed database, eco,
+sign-off or flat timing yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - setup TNS (ps)
+     - hold WNS at FF (ps)
+   * - placement
+     - -36.8
+     - -501.9
+     - -33.4 (ideal clocks)
+   * - clock tree, before repair
+     - -284.4
+     - -20,734.5
+     - -105.0
+   * - clock tree, after repair
+     - -111.7
+     - -787.1
+     - 0
+   * - global route, before repair
+     - -155.0
+     - -3,842.1
+     - -33.0
+   * - global route, after repair
+     - -87.0
+     - -4,473.7
+     - -3.6
+
+Global routing had no overflow (M3 45.2% used, M7 12.7%). The detailed
+router went from 54,086 violations to 27,533 and 27,429 in its first three
+rounds.
+
+.. code-block:: text
+
+   u_spine.u_drain.conn_sent[5]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1538.57 1625.60  -87.03 (VIOLATED)
+   u_spine.u_command.g_entry[3].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1177.81 1252.61  -74.80 (VIOLATED)
+   u_spine.u_drain.conn_data[55]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1459.73 1532.58  -72.85 (VIOLATED)
+   u_spine.g_reader[3].u_reader.u_link_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1294.18 1360.27  -66.09 (VIOLATED)
+
+Three causes stand out in the reports, and they are the next work.
+
+* The tree builder balanced the spine's registers to the slices' registers,
+  292 ps inside the slice, by chains of twelve delay buffers ahead of the
+  spine's branches. With the slice pins reached at 205.6 ps, the spine's
+  registers came to up to 673.1 ps (placement estimate with the driving
+  cell), over the 595 ps of the clock tree limit, before the eco's clock
+  balance.
+* Port budgets count from the register nearest the mean arrival, clocked at
+  575.2 ps here, while the
+  clock gates of the command queue and the link registers sit near the root
+  at about 294 ps. An input that reaches a gate's enable (``draw_valid``
+  through the queue's write enables) therefore loses the difference, and the
+  gates' 86 ps of enable setup besides.
+* The drain reads the connectivity rings, which now stand beside the slices'
+  pins, across the spine to its output register at the south end, and
+  ``conn_ready`` reaches the drain's sent counts through five levels of logic
+  and a hold buffer of 132 ps.

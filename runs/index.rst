@@ -421,6 +421,16 @@ an estimate.
      - not routed
      - 59,869
      - Registered boundary
+   * - ``top-route-10``
+     - top, 76-um spine, on ``slice-route-6``
+     - global route; detailed route running when recorded (``THREADS=12``)
+     - -87.0
+     - -4,473.7
+     - -3.6
+     - 0
+     - 27,429 after three rounds
+     - 59,869
+     - Registered boundary
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).

@@ -19,7 +19,10 @@ the sign-off command (SIGNOFF PASS, 28 checks, setup +16.8 ps, hold +5.1 ps,
 recorded in `runs/signoff.csv`). The top on
 that slice (309.496 x 193.44 um, 1.60 to 1, spine 76 um) has been placed on a
 trial slice (`top-trial-10`), where the spine's four scan chains hold 1,902
-to 1,940 flops. It has not yet been routed, so the unit's sign-off, flat
+to 1,940 flops, and built on `slice-route-6` through global routing
+(`top-route-10`, -87.0 ps setup at SS with no overflow). Its clock tree, its
+clock-gate enables on input ports and the drain's reads across the spine are
+the next work (run record Registered boundary). The unit's sign-off, flat
 timing and the rebudget of the slice ports are still to run, and the picture
 above is the earlier unit. The unit retires a batch in 36.00 cycles on each
 slice, within the 40 that the requirements give at four hash banks, because
@@ -40,7 +43,7 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top not yet signed off | `slice-route-6` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top -87.0 ps setup at SS after global route, not yet routed | `slice-route-6`, `top-route-10` |
 | slice batch time, strip-ordered list | at most 32 cycles alone; 40 in the unit at 4 banks | 24.00 cycles (slice bench); 36.00 on every slice in the unit | slice bench `workload`; unit bench `workload` (`fn-top`) |
 | unit rate | about 12 indices a cycle at 32 cycles a batch | 10.67 | unit bench `workload` (`fn-top`) |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8, first design) | `slice-synth-hb4`, `slice-synth-hb8` |
