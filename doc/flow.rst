@@ -308,7 +308,7 @@ The generic scripts take everything that belongs to a level from
        the window of the clock balance
 
 The top's ``config.tcl`` reads the slice's size from its LEF and sets the
-core to two slices and the spine (100 um) wide and two slices and the channel
+core to two slices and the spine (76 um) wide and two slices and the channel
 (12 um) high, with a margin of 1.08 um on every side. The top therefore has
 no die until the slice's abstract exists.
 
@@ -472,10 +472,10 @@ chain, a pending row with nothing failing under it) and the top four (an
 SRAM in R180, ``u_slice_se`` in R0, a west pin outside the channel, the
 keep-out open on M3).
 
-On the databases of ``slice-place-1`` and ``top-place-1`` the check passes
-on the slice. At the top it reports the spine's four chains (3,428 to 3,466
-flops) as open under ``vru_scan_chain_length`` and passes everything else.
-Every fault of both levels was rejected on the same databases.
+On the placed databases of ``slice-route-6`` and ``top-trial-10`` the check
+passes on both levels, the spine's four chains included (1,901 to 1,940
+flops), and the slice's faults, ``far_register`` among them, were each
+rejected.
 
 Slice floorplan
 ---------------

@@ -172,8 +172,8 @@ Scan
 The unit has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
 Chains 0 to 3 are the spine's and chains 4k+4 to 4k+7 are slice k's (0 = NW,
 1 = NE, 2 = SW, 3 = SE). Each must hold under 2,000 flops. The slices'
-chains hold 945 to 947 flops, but the spine's four hold 3,428 to 3,466 at
-the first placement, which is open. In ``shift`` mode
+chains hold 1,168 to 1,170 flops (``slice-route-6``) and the spine's four
+1,901 to 1,940 (``top-trial-10`` placement). In ``shift`` mode
 ``scan_enable`` and ``scan_mode`` are 1 and both clocks run at 100 MHz, with
 a budget of 2.5 ns on the scan pins. While ``scan_mode`` is 1 the reset pins
 reach the registers directly, so the tester controls both resets. In
