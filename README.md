@@ -8,7 +8,7 @@ hashed table and gives every unique vertex a slot. The spine returns each
 batch's vertex list and connectivity in order on its south edge. The unit is
 built in the ASAP7 PDK at 1.0 GHz at the slow corner.
 
-![routed unit, 322.3 x 184.8 um, before the registered boundary: four slices, the spine with the return buffer at its north end and the keep-out south of centre](runs/vru_route.png)
+![placed unit (top-route-10), 309.5 x 193.4 um: four slices, the 76 um spine with the return buffer's eight register files at its north end and the keep-out south of centre](runs/vru_place.png)
 
 The design is **not signed off**. Every slice port is now registered on both
 sides, with credits on the slice interfaces, the links read straight from the
@@ -24,7 +24,7 @@ to 1,940 flops, and built on `slice-route-6` through global routing
 clock-gate enables on input ports and the drain's reads across the spine are
 the next work (run record Registered boundary). The unit's sign-off, flat
 timing and the rebudget of the slice ports are still to run, and the picture
-above is the earlier unit. The unit retires a batch in 36.00 cycles on each
+above shows the unit placed, not routed. The unit retires a batch in 36.00 cycles on each
 slice, within the 40 that the requirements give at four hash banks, because
 32 would need more spine storage than four chains hold. Each miss stands in
 `signoff/pending` with its figure. The specification and the other documents
