@@ -206,7 +206,8 @@ sign-off or flat timing yet.
      - -4,473.7
      - -3.6
 
-Global routing had no overflow (M3 45.2% used, M7 12.7%). The detailed
+``runs/vru_place.png`` is drawn from this run's placement (``make picture
+LEVEL=vru``). Global routing had no overflow (M3 45.2% used, M7 12.7%). The detailed
 router went from 54,086 violations to 27,533 and 27,429 in its first three
 rounds.
 
