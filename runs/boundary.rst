@@ -221,11 +221,13 @@ rounds.
 Three causes stand out in the reports, and they are the next work.
 
 * The tree builder balanced the spine's registers to the slices' registers,
-  292 ps inside the slice, by chains of twelve delay buffers ahead of the
-  spine's branches. With the slice pins reached at 205.6 ps, the spine's
-  registers came to up to 673.1 ps (placement estimate with the driving
-  cell), over the 595 ps of the clock tree limit, before the eco's clock
-  balance.
+  292 ps inside the slice, with 122 delay buffers in chains of up to twelve.
+  Most chains end on clock gates with small branches behind them: the 96
+  row gates of the connectivity rings (28 flops each), the link register
+  gates and the first vertex entries' gates. With the slice pins reached at
+  205.6 ps, the spine's registers came to up to 673.1 ps (placement estimate
+  with the driving cell), over the 595 ps of the clock tree limit, before
+  the eco's clock balance.
 * Port budgets count from the register nearest the mean arrival, clocked at
   575.2 ps here, while the
   clock gates of the command queue and the link registers sit near the root
