@@ -208,8 +208,30 @@ sign-off or flat timing yet.
 
 ``runs/vru_place.png`` is drawn from this run's placement (``make picture
 LEVEL=vru``). Global routing had no overflow (M3 45.2% used, M7 12.7%). The detailed
-router went from 54,086 violations to 27,533 and 27,429 in its first three
-rounds.
+router went from 54,086 violations to 27,533, 27,429, 19,464, 17,914 and
+17,360 in its first six rounds, about ten minutes a round. The report after
+the sixth round puts them in two places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (20 um squares)
+     - violations
+   * - south edge of the spine, x 120 to 180 um, y 0 to 20 um
+     - 9,808
+   * - return buffer at the north end, x 120 to 180 um, y 160 to 193 um
+     - 7,537
+   * - elsewhere
+     - 15
+
+About 43% are end-of-line keep-out and 29% shorts. The south edge holds the
+spine's 526 southern pins (``vtx_*``, ``conn_*`` and scan) in the 76 um
+between the slices, where the 100 um spine had spread them over 100 um, and
+the north end holds the 582 L2 pins over the eight register files and their
+pin channels. Narrowing the spine to reach 1.6 to 1 has crowded both pin
+fields. The next run must either spread the southern and northern pins onto
+M7 beyond the spine's span or widen the spine again and list the ratio in
+the pending rows with this cause.
 
 .. code-block:: text
 
