@@ -236,7 +236,7 @@ model of its own. The findings and their fixes follow.
      - The storage budget left out control and the vertex counts. Rings and queues that keep 32 cycles a batch need about 9,400 to 10,800 flops, more than four chains of under 2,000 hold.
      - Codes stored in 7 bits, one shared vertex pool, vertex counts in the batch table, and the unit's figure set at 40 cycles a batch, the requirements' figure at four banks.
      - spine flop count after synthesis; the top's chain lengths after placement
-     - spine synthesis 7,645 flops (top-trial-10), four chains of about 1,912; placed chain lengths open.
+     - spine synthesis 7,645 flops (top-trial-10); placed chains of 1,902, 1,902, 1,940 and 1,901 flops (top-route-10, floorplan check).
    * - RV4
      - serious
      - With every slice flop behind one gate that closes when no batch is held, the initial ``sret`` and ``vret`` credits reach a stopped slice and are lost, and the first batch never drains.
@@ -302,7 +302,7 @@ model of its own. The findings and their fixes follow.
      - The plan put only the write row of each ring at the slice's pins, but every row of a ring is written from the pins in turn, and it did not budget the link data path from the north end.
      - Whole rings and first vertex entries stand beside their slice's pins, and the plan gives the link data stage about 800 ps.
      - top placement and flat timing
-     - slice boundary registers within 10 um of their pins on slice-trial-6 (floorplan check); top placement open.
+     - boundary registers within 10 um of their pins in the slice (slice-route-6) and within 20 um at the top (top-route-10 placement, 1,220 pins), floorplan check; flat timing open.
 
 Protocol models
 ---------------

@@ -48,13 +48,13 @@ estimates. Placement figures have ideal clocks.
 | unit rate | about 12 indices a cycle at 32 cycles a batch | 10.67 | unit bench `workload` (`fn-top`) |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8, first design) | `slice-synth-hb4`, `slice-synth-hb8` |
 | cells | slice about 24,000, spine about 16,000 | slice 27,763, spine 43,412 after synthesis | `slice-route-6`, `top-trial-10` |
-| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 1,168 to 1,170; spine 1,901 to 1,940 | `slice-route-6`, `top-trial-10` placement |
+| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 1,168 to 1,170; spine 1,901 to 1,940 | `slice-route-6`, `top-route-10` placement |
 | scan shift | every chain shifts at its stitched length | slice 4 of 4 | `slice-route-6` |
 | slice utilization | 54% within 2 points, routed | 55.65% | `slice-route-6` |
 | outline | slice about 1.3:1 and at most 10,400 um2, unit about 1.6:1 and at most 60,000 um2 | slice 115.668 x 89.64 um (10,368.5 um2, 1.29:1), unit 309.496 x 193.44 um (59,869 um2, 1.60:1, spine 76 um) | `slice-route-6`, `top-trial-10` |
 | channels between slices | at most 12 um | 11.69 um | `top-trial-10` |
 | keep-out | 25 x 30 um, no cells, no M1 to M6 | held (floorplan check) | `top-trial-10` |
-| boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um; top 1,220 pins within 20 um (floorplan check) | `slice-route-6`, `top-trial-10` |
+| boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um; top 1,220 pins within 20 um (floorplan check) | `slice-route-6`, `top-route-10` placement |
 | I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; flat timing and the rebudget not yet run on this design | |
 | SLVT share | at most 35% a level | slice 0% | `slice-route-6` |
 | skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 291.6 ps insertion, 63.7 ps skew at SS; flat not yet run | `slice-route-6` |
