@@ -89,6 +89,16 @@ if {[info exists clock_buffer_reach]} {
   puts "tree buffers moved to their sinks: $moved"
 }
 
+# the window across both levels, where a level sets one (flow/clock_trim.tcl)
+if {[file exists flow/$level/cts.tcl]} {
+  source flow/$level/cts.tcl
+}
+if {[info exists clock_trim_high]} {
+  source flow/clock_trim.tcl
+  balance_clock [[[$block findBTerm [lindex $clock_ports 0]] getNet] getName]
+  detailed_placement
+}
+
 # register files onto the register tree
 # each clock pin gets a buffer of its own near the leaf buffer of the nearest flop on the same clock, fed from
 # the same net, so it is clocked at the leaves' depth. a pin loads 25 fF, and one buffer for both pins was the

@@ -23,14 +23,13 @@ set eco_setup_margin 20
 set eco_hold_margin 15
 set eco_slew_margin 10
 
-# clock arrivals balanced across both levels before the repairs (flow/clock_balance.tcl). Flat timing of
-# top-eco-9c read 628.4 ps at the latest register (595 allowed) and a spread of 159.8 ps (100 allowed) at SS.
-# The window leaves 15 ps under the latest arrival and 15 ps of the spread for the wires of the changed nets and
-# the new route. The slice's registers arrive 227.9 to 291.6 ps after its clock pin at SS in its own views
-# (slice-route-6), taken here with the 5% derate, early and late
-set clock_balance_high 580
-set clock_balance_low 495
-set clock_balance_block_offsets {vru_slice {216.5 306.2}}
+# clock arrivals balanced across both levels before the repairs (flow/clock_balance.tcl), on the extracted
+# parasitics, in the window that the tree stage aims at (flow/vru/cts.tcl) widened by 5 ps each way. The slice's
+# registers arrive 227.9 to 291.6 ps after its clock pin at SS in its own views (slice-route-6), and flat timing
+# allows 595 ps at the latest register and a spread of 100 ps across both levels
+set clock_balance_high 530
+set clock_balance_low 440
+set clock_balance_block_offsets {vru_slice {227.9 291.6}}
 set clock_balance_pad_cell BUFx4_ASAP7_75t_L
 set clock_balance_pad_delay 25
 set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}

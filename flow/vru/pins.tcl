@@ -52,25 +52,54 @@ foreach bterm [$block getBTerms] {
     if {($other_x - $pin_x) * $facing <= 0} continue
     if {$partner_x eq "" || abs($other_x - $pin_x) < abs($partner_x - $pin_x)} {
       set partner_x $other_x
+      set partner $other
     }
   }
   if {$partner_x eq ""} {
     error "no register file faces [$file getName]"
   }
-  set channel [list [expr {min($pin_x, $partner_x)}] [expr {max($pin_x, $partner_x)}]]
+  # the pins spread over both files as well as the channel, since the files block only M1 to M4
+  set partner_box [$partner getBBox]
+  set channel [list [expr {min([$box xMin], [$partner_box xMin])}] [expr {max([$box xMax], [$partner_box xMax])}]]
   dict lappend channel_pins $channel [$bterm getName]
   set north [lsearch -all -inline -exact -not $north [$bterm getName]]
 }
-dict for {channel names} $channel_pins {
-  lassign $channel x0 x1
-  set_io_pin_constraint -pin_names $names -region top:[um [expr {$x0 + $inset}]]-[um [expr {$x1 - $inset}]]
-  puts [format "l2_rdata pins over the pin channel %.3f to %.3f: %d" [um $x0] [um $x1] [llength $names]]
+proc north_and_south_regions {} {
+  upvar channel_pins channel_pins north north south south spine_x0 spine_x0 spine_x1 spine_x1 inset inset
+  dict for {channel names} $channel_pins {
+    lassign $channel x0 x1
+    set_io_pin_constraint -pin_names $names -region top:[um [expr {$x0 + $inset}]]-[um [expr {$x1 - $inset}]]
+    puts [format "l2_rdata pins over the pin channel and its files %.3f to %.3f: %d" [um $x0] [um $x1] [llength $names]]
+  }
+  set_io_pin_constraint -pin_names $north -region top:[um [expr {$spine_x0 + $inset}]]-[um [expr {$spine_x1 - $inset}]]
+  set_io_pin_constraint -pin_names $south -region bottom:[um [expr {$spine_x0 + $inset}]]-[um [expr {$spine_x1 - $inset}]]
 }
 
-set_io_pin_constraint -pin_names $north -region top:[um [expr {$spine_x0 + $inset}]]-[um [expr {$spine_x1 - $inset}]]
-set_io_pin_constraint -pin_names $south -region bottom:[um [expr {$spine_x0 + $inset}]]-[um [expr {$spine_x1 - $inset}]]
+# west pins on adjacent tracks
+# the channel between NW and SW offers about 437 tracks to about 215 pins, so the west edge needs the pin
+# placer's least spacing. Its pins are then held, and the north and south edges are placed again apart
+foreach name [concat $north $south $west {*}[dict values $channel_pins]] {
+  foreach pin [[$block findBTerm $name] getBPins] {
+    $pin setPlacementStatus PLACED
+  }
+}
+clear_io_pin_constraints
+north_and_south_regions
 set_io_pin_constraint -pin_names $west -region left:[um [expr {$channel_y0 + $inset}]]-[um [expr {$channel_y1 - $inset}]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+foreach name $west {
+  foreach pin [[$block findBTerm $name] getBPins] {
+    $pin setPlacementStatus FIRM
+  }
+}
+
+# north and south pins four tracks apart
+# on adjacent tracks the pin placer packed the 526 southern pins into 24 um and each half of the L2 data into
+# 12 um over its channel, and the detailed router stopped at 17,360 violations there, nearly all of them within
+# 20 um of those two fields (top-route-10). Four tracks apart the pins fill the spine's width
+clear_io_pin_constraints
+north_and_south_regions
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks
 puts "pins north [llength $north] west [llength $west] south [llength $south]"
 
 # slice reset registers beside the slice pins
