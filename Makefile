@@ -58,9 +58,9 @@ floorplan_inputs = flow/floorplan.tcl flow/constraints.tcl $(ROUTE_COMMON) $(wil
 pdn_inputs = flow/pdn.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pdn.tcl)
 scan_inputs = flow/scan.tcl $(ROUTE_COMMON)
 place_inputs = flow/place.tcl flow/boundary.tcl flow/report.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pins.tcl)
-cts_inputs = flow/cts.tcl flow/clock_trim.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/cts.tcl)
-route_inputs = flow/route.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl)
-eco_inputs = flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
+cts_inputs = flow/cts.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/hold_ports.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/hold.tcl)
+route_inputs = flow/route.tcl flow/hold_ports.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/hold.tcl)
+eco_inputs = flow/hold_ports.tcl $(wildcard flow/$(LEVEL)/hold.tcl) flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
 final_inputs = flow/final.tcl $(ROUTE_COMMON)
 abstract_inputs = flow/abstract.tcl flow/views.tcl $(ROUTE_COMMON)
 

@@ -241,6 +241,8 @@ foreach port $test_ports {
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
+source flow/hold_ports.tcl
+set held [hold_skip_begin]
 if {[info exists hold_buffer_percent]} {
   # a bounded repair stops with RSZ-0060 at its limit, and the misses left are reported below
   if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffer_percent} message]} {
@@ -252,6 +254,7 @@ if {[info exists hold_buffer_percent]} {
 } else {
   repair_timing -hold -hold_margin 10
 }
+hold_skip_end $held
 if {[info exists hold_cells]} {
   set_dont_use $hold_cells
 }

@@ -163,15 +163,20 @@ if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists ec
   }
   if {[info exists eco_hold_repair] && !$eco_hold_repair} {
     puts "no hold repair in the eco at this level"
-  } elseif {[info exists hold_buffer_percent]} {
-    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-      if {![string match *RSZ-0060* $message]} {
-        error $message
-      }
-      puts "hold repair stopped at $hold_buffer_percent% new buffers"
-    }
   } else {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    source flow/hold_ports.tcl
+    set held [hold_skip_begin]
+    if {[info exists hold_buffer_percent]} {
+      if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+        if {![string match *RSZ-0060* $message]} {
+          error $message
+        }
+        puts "hold repair stopped at $hold_buffer_percent% new buffers"
+      }
+    } else {
+      repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    hold_skip_end $held
   }
   detailed_placement
 

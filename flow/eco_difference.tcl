@@ -36,6 +36,8 @@ foreach port $test_ports {
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
+source flow/hold_ports.tcl
+set held [hold_skip_begin]
 if {[info exists hold_buffer_percent]} {
   if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
     if {![string match *RSZ-0060* $message]} {
@@ -46,6 +48,7 @@ if {[info exists hold_buffer_percent]} {
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+hold_skip_end $held
 if {[info exists hold_cells]} {
   set_dont_use $hold_cells
 }

@@ -67,6 +67,8 @@ if {![info exists route_hold_margin]} {
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
+source flow/hold_ports.tcl
+set held [hold_skip_begin]
 if {[info exists hold_buffer_percent]} {
   # a bounded repair stops with RSZ-0060 at its limit, and the misses left are reported below
   if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
@@ -78,6 +80,7 @@ if {[info exists hold_buffer_percent]} {
 } else {
   repair_timing -hold -hold_margin $route_hold_margin
 }
+hold_skip_end $held
 if {[info exists hold_cells]} {
   set_dont_use $hold_cells
 }

@@ -260,3 +260,111 @@ Three causes stand out in the reports, and they are the next work.
   pins, across the spine to its output register at the south end, and
   ``conn_ready`` reaches the drain's sent counts through five levels of logic
   and a hold buffer of 132 ps.
+
+``top-route-11a``: pins apart and the tree trimmed
+--------------------------------------------------
+
+The top was built again on ``slice-route-6`` at ``THREADS=8`` with three
+changes from the causes above.
+
+* The north and south pins are placed a second time, four tracks apart,
+  after the west pins are placed on adjacent tracks and held. The 526
+  southern pins now cover 116 to 180 um in place of 140 to 164 um, and each
+  half of the L2 data covers its two register files and their channel
+  (35 um) in place of the channel alone (12 um).
+* After the tree builder, each delay chain loses buffers, nearest the root
+  first, while the latest register below it arrives after 525 ps at SS and
+  the earliest stays after 445 ps (``flow/clock_trim.tcl``). The slices'
+  registers arrive at about 434 to 505 ps, so this window keeps the spread
+  across both levels near 100 ps.
+* A gated branch of up to twelve leaf buffers is driven by its gate alone,
+  which becomes ``ICGx4_ASAP7_75t_L``, so that the gate's enable is checked
+  closer to the registers that launch it. The clock balance of the eco then
+  runs once on the placement estimate.
+
+.. code-block:: text
+
+   clock trim: 104 gated branches flattened
+   clock trim: 29 delay buffers out, clk sinks now at 450.4 to 571.8 ps
+   clock balance: clk after, 449.2 to 546.8 ps without the changed nets' wires; 3 gates changed, 1 inputs moved, 0 buffers put in
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``top-route-10`` setup WNS / TNS at SS (ps)
+     - ``top-route-11a`` setup WNS / TNS at SS (ps)
+     - ``top-route-10`` hold WNS at FF (ps)
+     - ``top-route-11a`` hold WNS at FF (ps)
+   * - clock tree, before repair
+     - -284.4 / -20,734.5
+     - -170.8 / -9,779.2
+     - -105.0
+     - -72.8
+   * - clock tree, after repair
+     - -111.7 / -787.1
+     - -11.5 / -26.5
+     - 0
+     - -5.9
+   * - global route, before repair
+     - -155.0 / -3,842.1
+     - -58.3 / -2,171.5
+     - -33.0
+     - -24.5
+   * - global route, after repair
+     - -87.0 / -4,473.7
+     - -40.6 / -1,546.7
+     - -3.6
+     - -8.4
+
+Global routing had no overflow (M3 45.5%, M7 6.9%). The detailed router went
+from 45,688 violations to 17,310, 17,008, 8,916, 8,059, 7,747 and 7,516 in
+seven rounds of 9 to 16 minutes and was stopped. The report after the fifth
+round has 7,747 markers: 6 at the south edge (9,808 in ``top-route-10``)
+and all but 35 of the rest in the two register-file pin channels between
+y = 172 and 188 um. That band holds 598 hold buffers on ``l2_rdata``, each
+in front of a beat register's D pin, and the cells there fill 69 to 78% of
+the channel, against about 40% lower down.
+
+The beat registers were clocked at 505.7 to 516.4 ps at SS after the tree
+(placement estimate), after the spine's mean of 497.0 ps, and at FF about
+25 ps after the point from which the inputs' minimum delay counts.
+
+.. code-block:: text
+
+   l2_rdata[190] -> u_spine.u_return.beat_data[190], FF, placement estimate after the tree
+    54.4  328.6 v hold11771/Y (HB4xp67_ASAP7_75t_R)
+         297.1 ^ u_spine.u_return.beat_data[190]$_DFF_P_/CLK
+          43.5   slack (MET), about -11 ps without the hold buffer
+
+The fix moves the beat gate's clock input up its chain of tree buffers while
+its branch's latest register is after 470 ps at SS and its earliest stays
+after 445 ps (``clock_trim_early_gates``). On ``top-route-11a``'s tree this
+moves it up two buffers, and the branch lands at 467.2 to 478.0 ps.
+
+``top-route-11b``: the beat registers earlier
+---------------------------------------------
+
+With the beat gate moved up two buffers (branch at 469.9 to 480.0 ps at SS),
+the tree stage met setup to -4.0 ps and hold to -1.9 ps after repair, but
+its hold repair still put a hold buffer on every one of the 512 ``l2_rdata``
+paths, and the top of both pin channels held as many hold buffers as before.
+The run was stopped after the tree.
+
+The flow times SS and FF in one session. There the inputs' minimum delay
+counts from a register that the mean-arrival procedure of the sign-off
+command's SDC library picks for both corners together, and on this tree
+that point lay 43 ps earlier at FF than in a session of FF alone, which is
+how sign-off times hold.
+
+.. code-block:: text
+
+   l2_rdata[190] -> u_spine.u_return.beat_data[190], FF, after the tree, hold buffer in place
+   SS and FF in one session: input external delay from 242.6 ps, slack 27.7 ps
+   FF alone:                 input external delay from 285.2 ps, slack 70.3 ps
+   hold buffer hold12430 (HB4xp67_ASAP7_75t_R): 46.9 ps
+
+Without the hold buffer the path keeps about +23 ps at FF alone. The nets
+from ``l2_rdata`` to the beat registers are therefore held from hold repair
+in the tree, route and eco stages (``flow/hold_ports.tcl``), and the
+sign-off command times them.

@@ -1,0 +1,52 @@
+# inputs kept out of hold repair
+# the flow times SS and FF in one session, and there the inputs' minimum delay counts from a register that the
+# mean-arrival procedure picks for both corners at once. On top-route-11b's tree that point fell 43 ps earlier
+# at FF than in sign-off's session of FF alone (242.6 against 285.2 ps), so hold repair put a hold buffer on
+# each of the 512 l2_rdata paths (598 in top-route-11a), which filled the return buffer's pin channels and
+# stopped the detailed router. The nets from a port listed in hold_skip_ports to its first register are held
+# from hold repair, and sign-off times them at FF alone
+if {[file exists flow/$::level/hold.tcl]} {
+  uplevel #0 [list source flow/$::level/hold.tcl]
+}
+
+proc hold_skip_nets {} {
+  global hold_skip_ports
+  set nets {}
+  if {![info exists hold_skip_ports]} {
+    return $nets
+  }
+  foreach port [get_ports $hold_skip_ports] {
+    set net [[sta::sta_to_db_port $port] getNet]
+    while {$net ne "NULL"} {
+      lappend nets $net
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  if {![llength $nets]} {
+    error "hold_skip_ports $hold_skip_ports names no net"
+  }
+  return $nets
+}
+
+proc hold_skip_begin {} {
+  set nets [hold_skip_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  if {[llength $nets]} {
+    puts "held from hold repair: [llength $nets] nets from $::hold_skip_ports"
+  }
+  return $nets
+}
+
+proc hold_skip_end {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
