@@ -144,35 +144,3 @@ foreach chain [delay_chains] {
 set clock_root [[$balance_block findBTerm [lindex $clock_ports 0]] getNet]
 lassign [branch_range $clock_root] least most
 puts [format "clock trim: %d delay buffers out, %s sinks now at %.1f to %.1f ps" $trimmed [$clock_root getName] $least $most]
-
-# port registers behind a gate, ahead of the mean
-# an input's minimum delay counts from the mean arrival, so a port register clocked after it needs hold delay
-# on its input. The return buffer's 512 beat registers arrived about 25 ps after the mean at FF, and 598 hold
-# buffers on l2_rdata filled the top of both pin channels to 69 to 78%, where the detailed router stalled at
-# 7,500 violations (top-route-11a). A gate listed in clock_trim_early_gates takes its clock from higher up its
-# chain of buffers while its branch's latest sink is after the given arrival, as long as its earliest stays
-# at or after clock_trim_low
-foreach {name high} $clock_trim_early_gates {
-  set gate [$balance_block findInst $name]
-  if {$gate eq "NULL"} {
-    error "clock trim: no clock gate $name"
-  }
-  set clock_pin [$gate findITerm CLK]
-  set gated [[$gate findITerm GCLK] getNet]
-  set steps 0
-  while {1} {
-    lassign [branch_range $gated] least most
-    if {$most <= $high} break
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set upper [[[$driver getInst] findITerm A] getNet]
-    set gain [expr {[pin_arrival [[$driver getInst] findITerm Y]] - [pin_arrival [[$driver getInst] findITerm A]]}]
-    if {$least - $gain < $clock_trim_low} break
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    estimate_parasitics -placement
-    incr steps
-  }
-  lassign [branch_range $gated] least most
-  puts [format "clock trim: %s up %d buffers, branch at %.1f to %.1f ps" $name $steps $least $most]
-}

@@ -4,7 +4,8 @@
 # at FF than in sign-off's session of FF alone (242.6 against 285.2 ps), so hold repair put a hold buffer on
 # each of the 512 l2_rdata paths (598 in top-route-11a), which filled the return buffer's pin channels and
 # stopped the detailed router. The nets from a port listed in hold_skip_ports to its first register are held
-# from hold repair, and sign-off times them at FF alone
+# from hold repair, and sign-off times them at FF alone. Their port buffer becomes hold_port_cell, which gives
+# them at FF alone the hold that the tree leaves them short of without a cell more in the channels
 if {[file exists flow/$::level/hold.tcl]} {
   uplevel #0 [list source flow/$::level/hold.tcl]
 }
@@ -36,6 +37,22 @@ proc hold_skip_nets {} {
 
 proc hold_skip_begin {} {
   set nets [hold_skip_nets]
+  if {[info exists ::hold_port_cell]} {
+    if {[[ord::get_db] findMaster $::hold_port_cell] eq "NULL"} {
+      error "no cell $::hold_port_cell"
+    }
+    set swapped 0
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] $::hold_port_cell
+        incr swapped
+      }
+    }
+    puts "port buffers made $::hold_port_cell: $swapped"
+  }
   foreach net $nets {
     $net setDoNotTouch 1
   }

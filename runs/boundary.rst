@@ -368,3 +368,33 @@ Without the hold buffer the path keeps about +23 ps at FF alone. The nets
 from ``l2_rdata`` to the beat registers are therefore held from hold repair
 in the tree, route and eco stages (``flow/hold_ports.tcl``), and the
 sign-off command times them.
+
+``top-route-11c``: the register files' write data
+-------------------------------------------------
+
+With the ``l2_rdata`` nets held from hold repair and the beat gate moved up
+two buffers, the tree and global route left no hold buffer on ``l2_rdata``,
+and at FF timed alone the beat registers kept +23.4 ps of hold at global
+route. The detailed router went from 41,899 violations to 13,688, 12,948,
+4,779, 3,875, 3,616 and 3,510 in seven rounds of about 14 minutes, and the
+report after the fifth round still put 3,595 of its 3,616 markers in the
+same band of both pin channels (y = 176 to 188 um).
+
+That band now held 703 hold buffers on the register files' write data. The
+beat registers, clocked 36 ps earlier, now launched 60 ps ahead of the files'
+write clock at FF, and the files need 50 ps of hold.
+
+.. code-block:: text
+
+   u_spine.u_return.beat_data[233] -> g_column[3] wdata_in[41], FF alone, global route
+    0.6  248.7 ^ u_spine.u_return.beat_data[233]$_DFF_P_/CLK
+   68.1  308.6 ^ macro_clock_buffer_8/Y (BUFx12_ASAP7_75t_L), the file's write clock
+   43.4, 46.6    hold11619, hold11618 (HB4xp67_ASAP7_75t_R) on the write data
+   50.0          library hold time of wdata_in
+
+The beat registers cannot move earlier than the files' write clock allows,
+and the l2_rdata inputs need their hold delay before them. The run was
+stopped, the beat gate's move was taken out of the tree stage, and the
+``l2_rdata`` port buffers become ``HB4xp67_ASAP7_75t_R`` before hold repair
+(``hold_port_cell``), which gives those paths about 25 ps more at FF without
+adding a cell to the channels.

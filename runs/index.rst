@@ -423,12 +423,42 @@ an estimate.
      - Registered boundary
    * - ``top-route-10``
      - top, 76-um spine, on ``slice-route-6``
-     - global route; detailed route running when recorded (``THREADS=12``)
+     - detailed route, stopped after six rounds (``THREADS=12``)
      - -87.0
      - -4,473.7
      - -3.6
      - 0
-     - 27,429 after three rounds
+     - 17,360 after six rounds
+     - 59,869
+     - Registered boundary
+   * - ``top-route-11a``
+     - top, pins four tracks apart, tree trimmed
+     - detailed route, stopped after seven rounds (``THREADS=8``)
+     - -40.6
+     - -1,546.7
+     - -8.4
+     - 0
+     - 7,516 after seven rounds
+     - 59,869
+     - Registered boundary
+   * - ``top-route-11b``
+     - top, beat registers clocked earlier
+     - clock tree, stopped (``THREADS=12``)
+     - -4.0
+     - -4.1
+     - -1.9
+     - not routed
+     - not routed
+     - 59,869
+     - Registered boundary
+   * - ``top-route-11c``
+     - top, ``l2_rdata`` held from hold repair
+     - detailed route, stopped after seven rounds (``THREADS=12``)
+     - -44.9
+     - -2,520.9
+     - -66.4 (both corners in one session)
+     - 0
+     - 3,510 after seven rounds
      - 59,869
      - Registered boundary
 

@@ -15,6 +15,3 @@ set clock_balance_pad_delay 25
 set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set clock_balance_reach 30
 set clock_gate_leaves 12
-
-# the return buffer's beat registers take l2_rdata, so they are clocked ahead of the mean (flow/clock_trim.tcl)
-set clock_trim_early_gates {u_spine.u_return.u_beat_gate.u_icg 470}
