@@ -22,7 +22,7 @@ proc hold_skip_nets {} {
       lappend nets $net
       set next "NULL"
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [string match {[BH][UB]*} [[[$iterm getInst] getMaster] getName]]} {
           set next [[[$iterm getInst] findITerm Y] getNet]
         }
       }
