@@ -398,3 +398,53 @@ stopped, the beat gate's move was taken out of the tree stage, and the
 ``l2_rdata`` port buffers become ``HB4xp67_ASAP7_75t_R`` before hold repair
 (``hold_port_cell``), which gives those paths about 25 ps more at FF without
 adding a cell to the channels.
+
+``top-route-11``: hold delay in the port buffers
+------------------------------------------------
+
+The top was built from ``top-route-11a``'s placement (``THREADS=8``) with the
+tree and the route at ``THREADS=12``. The tree stage trims the same 29 delay
+buffers and flattens the same 104 gated branches as in ``top-route-11a``, and
+the beat registers stay where the tree builder puts them. Before hold repair
+the 512 ``l2_rdata`` port buffers become ``HB4xp67_ASAP7_75t_R``, and the
+nets from those ports to the beat registers are held from hold repair in
+every stage.
+
+.. code-block:: text
+
+   clock balance: clk after, 449.2 to 546.8 ps without the changed nets' wires; 3 gates changed, 1 inputs moved, 0 buffers put in
+   port buffers made HB4xp67_ASAP7_75t_R: 512
+   held from hold repair: 1024 nets from l2_rdata[*]
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps), SS and FF in one session
+     - hold buffers put in
+   * - clock tree, after repair
+     - -11.4 / -25.9
+     - -8.1 (141 endpoints)
+     - 162
+   * - global route, before repair
+     - -45.4 / -1,625.2
+     - -23.0
+     -
+   * - global route, after repair
+     - -41.8 / -1,634.9
+     - -11.3 (262 endpoints)
+     - 51
+
+Global routing had no overflow (M3 45.4%, M7 5.5%). The hold misses left
+after the global-route repair are mostly the held ``l2_rdata`` paths, which
+this session times against the point that both corners share. Timed at FF
+alone after the global route of the first attempt at this run, the beat
+registers kept +23.4 ps. The setup misses are the link readers' data
+registers (-41.8 ps at the worst of 27), the return buffer's read addresses
+(30 endpoints), its line-filled flags and the drain's connectivity outputs.
+
+The first attempt at this run followed only buffers from the held ports, so
+it stopped at the port buffers once they were hold cells, and the
+global-route repair put 475 hold buffers on the nets behind them. It was
+stopped, and the held chains now follow hold cells as well.

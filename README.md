@@ -8,28 +8,30 @@ hashed table and gives every unique vertex a slot. The spine returns each
 batch's vertex list and connectivity in order on its south edge. The unit is
 built in the ASAP7 PDK at 1.0 GHz at the slow corner.
 
-![placed unit (top-route-10), 309.5 x 193.4 um: four slices, the 76 um spine with the return buffer's eight register files at its north end and the keep-out south of centre](runs/vru_place.png)
+![placed unit (top-route-11), 309.5 x 193.4 um: four slices, the 76 um spine with the return buffer's eight register files at its north end, the keep-out south of centre and the north and south pins spread along the spine](runs/vru_place.png)
 
-The design is **not signed off**. Every slice port is now registered on both
+The design is **not signed off**. Every slice port is registered on both
 sides, with credits on the slice interfaces, the links read straight from the
 return buffer, and the spine's buffers sized to its scan budget (the revision
 of the specification and its design review). The slice with boundary
 registers is routed to GDS (`slice-route-6`, 115.668 x 89.64 um) and passes
 the sign-off command (SIGNOFF PASS, 28 checks, setup +16.8 ps, hold +5.1 ps,
-recorded in `runs/signoff.csv`). The top on
-that slice (309.496 x 193.44 um, 1.60 to 1, spine 76 um) has been placed on a
-trial slice (`top-trial-10`), where the spine's four scan chains hold 1,902
-to 1,940 flops, and built on `slice-route-6` through global routing
-(`top-route-10`, -87.0 ps setup at SS with no overflow). Its clock tree, its
-clock-gate enables on input ports and the drain's reads across the spine are
-the next work (run record Registered boundary). The unit's sign-off, flat
-timing and the rebudget of the slice ports are still to run, and the picture
-above shows the unit placed, not routed. The unit retires a batch in 36.00 cycles on each
-slice, within the 40 that the requirements give at four hash banks, because
-32 would need more spine storage than four chains hold. Each miss stands in
-`signoff/pending` with its figure. The specification and the other documents
-are in `doc/` (reStructuredText, starting at `doc/index.rst`), and the run
-records in `runs/`.
+recorded in `runs/signoff.csv`). The top on that slice (309.496 x 193.44 um,
+1.60 to 1, spine 76 um, spine chains of 1,902 to 1,940 flops) is not yet
+routed. Its north and south pins are now placed apart, which cleared the
+south edge, and its clock tree is trimmed to a window shared with the slices,
+which took setup after global routing from -87.0 to -45.8 ps at SS
+(`top-route-10`, `top-route-11`). The detailed router has not yet finished
+the top of the return buffer's two pin channels, where hold delay on the L2
+data and on the register files' write data crowded the cells (run record
+Registered boundary, `top-route-11a` to `top-route-11`). The unit's sign-off,
+flat timing and the rebudget of the slice ports are still to run, and the
+picture above shows the unit placed, not routed. The unit retires a batch in
+36.00 cycles on each slice, within the 40 that the requirements give at four
+hash banks, because 32 would need more spine storage than four chains hold.
+Each miss stands in `signoff/pending` with its figure. The specification and
+the other documents are in `doc/` (reStructuredText, starting at
+`doc/index.rst`), and the run records in `runs/`.
 
 RTL freeze is declared at commit 676dfd9. Coverage at that commit is 100% of
 lines and branches at both levels by the sign-off command's coverage check
@@ -43,18 +45,18 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top -87.0 ps setup at SS after global route, not yet routed | `slice-route-6`, `top-route-10` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top -45.8 ps setup at SS after global route, not yet routed | `slice-route-6`, `top-route-11` |
 | slice batch time, strip-ordered list | at most 32 cycles alone; 40 in the unit at 4 banks | 24.00 cycles (slice bench); 36.00 on every slice in the unit | slice bench `workload`; unit bench `workload` (`fn-top`) |
 | unit rate | about 12 indices a cycle at 32 cycles a batch | 10.67 | unit bench `workload` (`fn-top`) |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8, first design) | `slice-synth-hb4`, `slice-synth-hb8` |
 | cells | slice about 24,000, spine about 16,000 | slice 27,763, spine 43,412 after synthesis | `slice-route-6`, `top-trial-10` |
-| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 1,168 to 1,170; spine 1,901 to 1,940 | `slice-route-6`, `top-route-10` placement |
+| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 1,168 to 1,170; spine 1,902 to 1,940 | `slice-route-6`, `top-route-11` placement |
 | scan shift | every chain shifts at its stitched length | slice 4 of 4 | `slice-route-6` |
 | slice utilization | 54% within 2 points, routed | 55.65% | `slice-route-6` |
-| outline | slice about 1.3:1 and at most 10,400 um2, unit about 1.6:1 and at most 60,000 um2 | slice 115.668 x 89.64 um (10,368.5 um2, 1.29:1), unit 309.496 x 193.44 um (59,869 um2, 1.60:1, spine 76 um) | `slice-route-6`, `top-trial-10` |
-| channels between slices | at most 12 um | 11.69 um | `top-trial-10` |
-| keep-out | 25 x 30 um, no cells, no M1 to M6 | held (floorplan check) | `top-trial-10` |
-| boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um; top 1,220 pins within 20 um (floorplan check) | `slice-route-6`, `top-route-10` placement |
+| outline | slice about 1.3:1 and at most 10,400 um2, unit about 1.6:1 and at most 60,000 um2 | slice 115.668 x 89.64 um (10,368.5 um2, 1.29:1), unit 309.496 x 193.44 um (59,869 um2, 1.60:1, spine 76 um) | `slice-route-6`, `top-route-11` |
+| channels between slices | at most 12 um | 11.69 um | `top-route-11` placement |
+| keep-out | 25 x 30 um, no cells, no M1 to M6 | held (floorplan check) | `top-route-11` |
+| boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um; top 1,220 pins within 20 um (floorplan check) | `slice-route-6`, `top-route-11` placement |
 | I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; flat timing and the rebudget not yet run on this design | |
 | SLVT share | at most 35% a level | slice 0% | `slice-route-6` |
 | skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 291.6 ps insertion, 63.7 ps skew at SS; flat not yet run | `slice-route-6` |
