@@ -428,6 +428,23 @@ that one mean arrival serves both levels. The registers on port paths are
 balanced to within 30 ps of that mean at every corner. The top's tree is
 balanced against the routed slice's timing views, never an earlier abstract.
 
+The tree builder balances the spine against the slices' views on its own
+delay estimates and overshoots by chains of delay buffers. After it, the top's
+tree stage therefore takes buffers out of each chain while the latest register
+below it is after 525 ps at SS and its earliest stays after 445 ps, which
+brackets the slices' registers (about 434 to 505 ps). A clock gate whose
+branch has no more than twelve leaf buffers drives them itself, so that its
+enable is checked close to the registers that launch it. Late branches left
+after that get a stronger gate or a higher tap (run record Registered
+boundary).
+
+The L2 data inputs need hold delay in front of their beat registers, because
+those registers are clocked after the mean and the write clocks of the
+return buffer's register files do not allow them to move earlier. The delay
+is the port buffer itself, a hold cell, and no further buffer is added on
+those nets. Hold buffers there filled the register files' pin channels and
+stopped the detailed router.
+
 Port budgets
 ------------
 
