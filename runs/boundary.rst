@@ -448,3 +448,10 @@ The first attempt at this run followed only buffers from the held ports, so
 it stopped at the port buffers once they were hold cells, and the
 global-route repair put 475 hold buffers on the nets behind them. It was
 stopped, and the held chains now follow hold cells as well.
+
+The detailed router went from 39,522 violations to 11,317, 10,313, 2,278,
+1,474, 1,189, 1,089 and 910 in its first eight rounds, faster than either
+earlier attempt (7,516 and 3,510 after seven rounds), and was still running
+when this record was written. The report after the fifth round has 1,189
+markers, 1,096 of them in the top 13 um of the two pin channels and the rest
+along the west channel and the south edge.

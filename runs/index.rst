@@ -461,6 +461,16 @@ an estimate.
      - 3,510 after seven rounds
      - 59,869
      - Registered boundary
+   * - ``top-route-11``
+     - top, ``l2_rdata`` port buffers as hold cells
+     - detailed route, running when recorded (tree and route at ``THREADS=12``)
+     - -41.8
+     - -1,634.9
+     - -11.3 (both corners in one session)
+     - 0
+     - 910 after eight rounds
+     - 59,869
+     - Registered boundary
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).

@@ -21,10 +21,12 @@ recorded in `runs/signoff.csv`). The top on that slice (309.496 x 193.44 um,
 routed. Its north and south pins are now placed apart, which cleared the
 south edge, and its clock tree is trimmed to a window shared with the slices,
 which took setup after global routing from -87.0 to -45.8 ps at SS
-(`top-route-10`, `top-route-11`). The detailed router has not yet finished
-the top of the return buffer's two pin channels, where hold delay on the L2
-data and on the register files' write data crowded the cells (run record
-Registered boundary, `top-route-11a` to `top-route-11`). The unit's sign-off,
+(`top-route-10`, `top-route-11`). Hold delay on the L2 data and on the register
+files' write data had crowded the top of the return buffer's two pin
+channels, where the detailed router stalled. With the L2 data's hold delay
+in its port buffers, the router was at 910 violations after eight rounds
+and falling when this was written (run record Registered boundary,
+`top-route-11a` to `top-route-11`). The unit's sign-off,
 flat timing and the rebudget of the slice ports are still to run, and the
 picture above shows the unit placed, not routed. The unit retires a batch in
 36.00 cycles on each slice, within the 40 that the requirements give at four
