@@ -468,7 +468,7 @@ an estimate.
      - -1,634.9
      - -11.3 (both corners in one session)
      - 0
-     - 910 after eight rounds
+     - 96 after fifteen rounds
      - 59,869
      - Registered boundary
 
