@@ -450,8 +450,9 @@ global-route repair put 475 hold buffers on the nets behind them. It was
 stopped, and the held chains now follow hold cells as well.
 
 The detailed router went from 39,522 violations to 11,317, 10,313, 2,278,
-1,474, 1,189, 1,089, 910, 646, 620, 445, 248, 233, 208 and 96 in its first
-fifteen rounds, far faster than either earlier attempt (7,516 and 3,510 after
-seven rounds), and was still running when this record was written. The report after the fifth round has 1,189
+1,474, 1,189, 1,089, 910, 646, 620, 445, 248, 233, 208, 96, 67, 67, 72, 29,
+20, 20 and 5 in its first 22 rounds, far faster than either earlier attempt
+(7,516 and 3,510 after seven rounds). It stayed at 5 for the next five rounds
+and was still running when this record was written. The report after the fifth round has 1,189
 markers, 1,096 of them in the top 13 um of the two pin channels and the rest
 along the west channel and the south edge.

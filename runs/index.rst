@@ -468,7 +468,7 @@ an estimate.
      - -1,634.9
      - -11.3 (both corners in one session)
      - 0
-     - 96 after fifteen rounds
+     - 5 after 27 rounds
      - 59,869
      - Registered boundary
 

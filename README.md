@@ -24,8 +24,8 @@ which took setup after global routing from -87.0 to -45.8 ps at SS
 (`top-route-10`, `top-route-11`). Hold delay on the L2 data and on the register
 files' write data had crowded the top of the return buffer's two pin
 channels, where the detailed router stalled. With the L2 data's hold delay
-in its port buffers, the router was at 96 violations after fifteen rounds
-and falling when this was written (run record Registered boundary,
+in its port buffers, the router was down to 5 violations after 22 rounds
+and still running when this was written (run record Registered boundary,
 `top-route-11a` to `top-route-11`). The unit's sign-off,
 flat timing and the rebudget of the slice ports are still to run, and the
 picture above shows the unit placed, not routed. The unit retires a batch in
