@@ -93,7 +93,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sum | $(LIBERTY)
 define openroad_stage
 @mkdir -p $(BUILD)/logs $(BUILD)/reports
 /usr/bin/time -f "$(1) %e s %M kB" -o $(BUILD)/logs/$(1).time \
-  $(OPENROAD) -log $(BUILD)/logs/$(basename $(@F)).log flow/$(1).tcl
+  openroad -threads $(or $(2),$(THREADS)) -no_init -exit -log $(BUILD)/logs/$(basename $(@F)).log flow/$(1).tcl
 endef
 
 # each mode's constraints read alone on the netlist before the floorplan
@@ -113,8 +113,11 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/pdn.sum
 $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/scan.sum
 	$(call openroad_stage,scan)
 
+# placement may run at a thread count of its own, since at 12 threads it mirrors one cell of the top
+# differently from 8
+PLACE_THREADS ?= $(THREADS)
 $(BUILD)/5_place.odb: $(BUILD)/4_scan.odb $(BUILD)/stamps/place.sum
-	$(call openroad_stage,place)
+	$(call openroad_stage,place,$(PLACE_THREADS))
 
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(BUILD)/stamps/cts.sum
 	$(call openroad_stage,cts)
@@ -235,12 +238,13 @@ handoff-test:
 # count of its recorded run (runs/index.rst), since a route repeats exactly only at the same count
 SLICE_THREADS ?= 8
 TOP_THREADS ?= 12
+TOP_PLACE_THREADS ?= 8
 SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice THREADS=$(SLICE_THREADS) handoff" \
   "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice check-routed" \
   "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice scan-sim" \
   "signoff run signoff/vru_slice.toml -j $(THREADS) --out build/signoff/vru_slice" \
-  "$(MAKE) LEVEL=vru BUILD=build/vru THREADS=$(TOP_THREADS) handoff" \
+  "$(MAKE) LEVEL=vru BUILD=build/vru THREADS=$(TOP_THREADS) PLACE_THREADS=$(TOP_PLACE_THREADS) handoff" \
   "$(MAKE) LEVEL=vru BUILD=build/vru check-routed" \
   "$(MAKE) LEVEL=vru BUILD=build/vru scan-sim" \
   "signoff run signoff/vru.toml -j $(THREADS) --out build/signoff/vru" \
