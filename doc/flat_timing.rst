@@ -85,6 +85,19 @@ timed pin without a figure fails the check. The table gives, for each port
 or bus, the budget, the worst actual over the four instances and all corners,
 where it occurs and the margin.
 
+The same table gives the limits of the slice's side of each pin, for the
+rebudget. The latest limit is the external delay at which the worst path
+through the pin inside the instance would have no setup slack left, and the
+earliest limit the one at which it would have no hold slack left. For an
+input, they are the setup and hold required times at the first cells inside,
+less the mean. For an output, they are the mean plus the period less the
+setup uncertainty less the latest arrival at the driver, and the mean plus
+the hold uncertainty less the earliest arrival there. The worst over the
+four instances and all corners is the lowest latest limit and the highest
+earliest limit. ``scripts/rebudget.sh`` splits the room between the worst
+actual and the limit of each port evenly, rounded down to 5 ps, and writes
+the result as a table.
+
 Outputs
 -------
 

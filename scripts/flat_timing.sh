@@ -31,7 +31,8 @@ for corner in $corners; do
 done
 [ $status -eq 2 ] && exit 2
 
-# budget against the worst actual of each slice port over the four contexts and every corner
+# budget against the worst actual of each slice port over the four contexts and every corner. The inside
+# figures are the latest and earliest external delay that the slice side of each pin could take, for a rebudget
 tables=()
 for corner in $corners; do
   [ -s "$out/$corner/ports.tsv" ] || error "no port figures from $corner"
@@ -39,7 +40,7 @@ for corner in $corners; do
 done
 awk -F'\t' -v OFS='\t' -v summary="$out/port_budgets.txt" '
   FNR == 1 {
-    if ($0 != "corner\tinstance\tpin\tdirection\tmean_ps\tbudget_max_ps\tbudget_min_ps\tactual_max_ps\tactual_min_ps\tstatus") {
+    if ($0 != "corner\tinstance\tpin\tdirection\tmean_ps\tbudget_max_ps\tbudget_min_ps\tactual_max_ps\tactual_min_ps\tstatus\tinside_max_ps\tinside_min_ps") {
       print "FLAT ERROR: unexpected header in " FILENAME > "/dev/stderr"
       broken = 1
       exit
@@ -63,6 +64,13 @@ awk -F'\t' -v OFS='\t' -v summary="$out/port_budgets.txt" '
       timed[key]++
       if (!(key in worst_max) || $8 + 0 > worst_max[key]) { worst_max[key] = $8 + 0; where_max[key] = context }
       if (!(key in worst_min) || $9 + 0 < worst_min[key]) { worst_min[key] = $9 + 0; where_min[key] = context }
+      if ($11 == "-" || $12 == "-") {
+        print "FLAT ERROR: no inside figure for a timed pin in " FILENAME > "/dev/stderr"
+        broken = 1
+        exit
+      }
+      if (!(key in inside_max) || $11 + 0 < inside_max[key]) inside_max[key] = $11 + 0
+      if (!(key in inside_min) || $12 + 0 > inside_min[key]) inside_min[key] = $12 + 0
     } else if ($10 == "constant" || $10 == "unloaded" || $10 == "untimed") {
       count[key, $10]++
     } else {
@@ -75,9 +83,11 @@ awk -F'\t' -v OFS='\t' -v summary="$out/port_budgets.txt" '
     if (broken) exit 2
     if (!ports) { print "FLAT ERROR: no slice pin in the port figures" > "/dev/stderr"; exit 2 }
     print "port", "direction", "pins", "budget_max_ps", "actual_max_ps", "max_context", "margin_max_ps",
-      "budget_min_ps", "actual_min_ps", "min_context", "margin_min_ps", "constant", "unloaded", "untimed"
-    format = "%-12s %-9s %5s %7s %9s %-34s %8s %7s %9s %-34s %8s  %s\n"
-    printf format, "port", "direction", "pins", "max", "actual", "where", "margin", "min", "actual", "where", "margin", "note" > summary
+      "budget_min_ps", "actual_min_ps", "min_context", "margin_min_ps", "constant", "unloaded", "untimed",
+      "inside_max_ps", "inside_min_ps"
+    format = "%-12s %-9s %5s %7s %9s %-34s %8s %7s %9s %-34s %8s %7s %7s  %s\n"
+    printf format, "port", "direction", "pins", "max", "actual", "where", "margin", "min", "actual", "where", "margin",
+      "in_max", "in_min", "note" > summary
     failed = 0
     for (i = 1; i <= ports; i++) {
       key = order[i]
@@ -94,13 +104,15 @@ awk -F'\t' -v OFS='\t' -v summary="$out/port_budgets.txt" '
         if (margin_max < 0 || margin_min < 0) { failed++; note = note "OVER" }
         print name[key], direction[key], bits[key], budget_max[key], sprintf("%.1f", worst_max[key]), where_max[key],
           sprintf("%.1f", margin_max), budget_min[key], sprintf("%.1f", worst_min[key]), where_min[key], sprintf("%.1f", margin_min),
-          kinds_count[1], kinds_count[2], kinds_count[3]
+          kinds_count[1], kinds_count[2], kinds_count[3], sprintf("%.1f", inside_max[key]), sprintf("%.1f", inside_min[key])
         printf format, name[key], direction[key], bits[key], budget_max[key], sprintf("%.1f", worst_max[key]), where_max[key],
-          sprintf("%.1f", margin_max), budget_min[key], sprintf("%.1f", worst_min[key]), where_min[key], sprintf("%.1f", margin_min), note > summary
+          sprintf("%.1f", margin_max), budget_min[key], sprintf("%.1f", worst_min[key]), where_min[key], sprintf("%.1f", margin_min),
+          sprintf("%.1f", inside_max[key]), sprintf("%.1f", inside_min[key]), note > summary
       } else {
         print name[key], direction[key], bits[key], budget_max[key], "-", "-", "-", budget_min[key], "-", "-", "-",
-          kinds_count[1], kinds_count[2], kinds_count[3]
-        printf format, name[key], direction[key], bits[key], budget_max[key], "-", "not timed", "-", budget_min[key], "-", "not timed", "-", note > summary
+          kinds_count[1], kinds_count[2], kinds_count[3], "-", "-"
+        printf format, name[key], direction[key], bits[key], budget_max[key], "-", "not timed", "-", budget_min[key], "-", "not timed", "-",
+          "-", "-", note > summary
       }
     }
     exit failed ? 1 : 0

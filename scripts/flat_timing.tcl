@@ -397,7 +397,7 @@ foreach key {{input max} {input min} {output max} {output min}} {
 
 # external delay that the top presents at each slice pin, against the instance's own mean arrival
 set channel [open $out/ports.tsv w]
-puts $channel "corner\tinstance\tpin\tdirection\tmean_ps\tbudget_max_ps\tbudget_min_ps\tactual_max_ps\tactual_min_ps\tstatus"
+puts $channel "corner\tinstance\tpin\tdirection\tmean_ps\tbudget_max_ps\tbudget_min_ps\tactual_max_ps\tactual_min_ps\tstatus\tinside_max_ps\tinside_min_ps"
 set over 0
 foreach instance $instances {
   set mean [average [dict get $means $instance]]
@@ -412,6 +412,9 @@ foreach instance $instances {
     set inner [get_pins -of_objects $net -filter "direction == $direction"]
     set highest ""
     set lowest ""
+    # the external delays that the slice's side of the pin could take, latest and earliest
+    set inside_max ""
+    set inside_min ""
     set status ok
     if {$direction eq "input"} {
       # the arrival at the first cells inside stands for the pin, which includes the short wire behind it
@@ -421,17 +424,29 @@ foreach instance $instances {
           if {$value ne "" && ($highest eq "" || $value > $highest)} {
             set highest $value
           }
+          set slack [figure $load slack_max_$edge]
+          if {$value ne "" && $slack ne "" && ($inside_max eq "" || $value + $slack < $inside_max)} {
+            set inside_max [expr {$value + $slack}]
+          }
           set value [figure $load arrival_min_$edge]
           if {$value ne "" && ($lowest eq "" || $value < $lowest)} {
             set lowest $value
           }
+          set slack [figure $load slack_min_$edge]
+          if {$value ne "" && $slack ne "" && ($inside_min eq "" || $value - $slack > $inside_min)} {
+            set inside_min [expr {$value - $slack}]
+          }
         }
       }
-      if {$highest eq "" || $lowest eq ""} {
+      if {$highest eq "" || $lowest eq "" || $inside_max eq "" || $inside_min eq ""} {
         set status [expr {[llength $inner] && [sta::pin_sim_logic_value [lindex $inner 0]] in {0 1} ? "constant" : "untimed"}]
+        set inside_max ""
+        set inside_min ""
       } else {
         set highest [expr {$highest - $mean}]
         set lowest [expr {$lowest - $mean}]
+        set inside_max [expr {$inside_max - $mean}]
+        set inside_min [expr {$inside_min - $mean}]
       }
     } elseif {$direction eq "output"} {
       # required times at the driver inside, from the loads outside the instance alone
@@ -464,13 +479,27 @@ foreach instance $instances {
           }
         }
       }
+      set latest ""
+      set earliest ""
+      foreach edge {rise fall} {
+        set value [figure $driver arrival_max_$edge]
+        if {$value ne "" && ($latest eq "" || $value > $latest)} {
+          set latest $value
+        }
+        set value [figure $driver arrival_min_$edge]
+        if {$value ne "" && ($earliest eq "" || $value < $earliest)} {
+          set earliest $value
+        }
+      }
       if {!$loads} {
         set status unloaded
-      } elseif {$setup_required eq "" || $hold_required eq ""} {
+      } elseif {$setup_required eq "" || $hold_required eq "" || $latest eq "" || $earliest eq ""} {
         set status untimed
       } else {
         set highest [expr {$mean + $period - $setup_margin - $setup_required}]
         set lowest [expr {$mean + $hold_margin - $hold_required}]
+        set inside_max [expr {$mean + $period - $setup_margin - $latest}]
+        set inside_min [expr {$mean + $hold_margin - $earliest}]
       }
     } else {
       stop "$instance/$port is neither input nor output"
@@ -485,7 +514,8 @@ foreach instance $instances {
       incr over
     }
     puts $channel [join [list $corner $instance $port $direction [format %.1f $mean] $budget_max $budget_min \
-      [expr {$highest eq "" ? "-" : [format %.1f $highest]}] [expr {$lowest eq "" ? "-" : [format %.1f $lowest]}] $status] \t]
+      [expr {$highest eq "" ? "-" : [format %.1f $highest]}] [expr {$lowest eq "" ? "-" : [format %.1f $lowest]}] $status \
+      [expr {$inside_max eq "" ? "-" : [format %.1f $inside_max]}] [expr {$inside_min eq "" ? "-" : [format %.1f $inside_min]}]] \t]
   }
 }
 close $channel
