@@ -68,6 +68,89 @@ while 1 {
   puts "pin without access point on $blocked, the nets of [llength $cells] cells routed again"
 }
 
+# markers that the router's rounds leave. top-route-11's route stage stopped at five, each a signal wire on M3
+# beside the power grid's M3 via pads among the return buffer's beat registers. The signal nets named at each
+# marker and every net of the cells within marker_reach of it lose their wires, so the next route has room to
+# move them, up to marker_rounds times
+if {![info exists marker_rounds]} {
+  set marker_rounds 0
+}
+if {![info exists marker_reach]} {
+  set marker_reach 2.0
+}
+if {![info exists marker_iterations]} {
+  set marker_iterations $route_iterations
+}
+proc marker_boxes {report} {
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set markers {}
+  set nets {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[string match "violation type:*" $line]} {
+      set nets {}
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
+        match x0 y0 x1 y1 layer]} {
+      lappend markers [list $x0 $y0 $x1 $y1 $nets]
+    } else {
+      error "unparsed line in $report: $line"
+    }
+  }
+  return $markers
+}
+set marker_round 0
+while {[detailed_route_num_drvs] > 0 && $marker_round < $marker_rounds} {
+  incr marker_round
+  set markers [marker_boxes $build/reports/7_eco_drc.rpt]
+  if {[llength $markers] != [detailed_route_num_drvs]} {
+    error "[llength $markers] markers read from $build/reports/7_eco_drc.rpt, the router counts [detailed_route_num_drvs]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($marker_reach * $dbu)}]
+  set rerouted [dict create]
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 names
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+    set x0 [expr {round($x0 * $dbu) - $reach}]
+    set y0 [expr {round($y0 * $dbu) - $reach}]
+    set x1 [expr {round($x1 * $dbu) + $reach}]
+    set y1 [expr {round($y1 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      if {[[$inst getMaster] getType] ne "CORE"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "marker round $marker_round: [llength $markers] markers, [dict size $rerouted] nets routed again"
+  file copy -force $build/reports/7_eco_drc.rpt $build/reports/7_eco_drc_before_$marker_round.rpt
+  detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter $marker_iterations -verbose 1
+}
+
 set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

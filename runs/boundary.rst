@@ -452,7 +452,71 @@ stopped, and the held chains now follow hold cells as well.
 The detailed router went from 39,522 violations to 11,317, 10,313, 2,278,
 1,474, 1,189, 1,089, 910, 646, 620, 445, 248, 233, 208, 96, 67, 67, 72, 29,
 20, 20 and 5 in its first 22 rounds, far faster than either earlier attempt
-(7,516 and 3,510 after seven rounds). It stayed at 5 for the next five rounds
-and was still running when this record was written. The report after the fifth round has 1,189
-markers, 1,096 of them in the top 13 um of the two pin channels and the rest
-along the west channel and the south edge.
+(7,516 and 3,510 after seven rounds). The report after the fifth round has
+1,189 markers, 1,096 of them in the top 13 um of the two pin channels and the
+rest along the west channel and the south edge. The run was ended by a session stop in
+its 31st round and made again from its tree database at the same thread
+count, which repeated it round for round. It stayed at 5 until the 31st
+round, then came to 3 in the 32nd, 1 in the 43rd and 0 in the 45th, in 2 h 14 min for the stage
+(23.5 GB). The five markers that stood longest were M3 spacing and one short
+between signal wires and the power grid's M3 via pads among the return
+buffer's beat registers (x 136 and 174 um, y 183 to 186 um), on nets of the
+hold buffers and port buffers there. Each round that searched the stubborn tiles took 2
+to 12 minutes in the end.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5.     (31st round)
+   [INFO DRT-0199]   Number of violations = 3.     (32nd to 42nd rounds)
+   [INFO DRT-0199]   Number of violations = 1.     (43rd and 44th rounds)
+   [INFO DRT-0199]   Number of violations = 0.     (45th round)
+   router markers 0
+   route 8056.91 s 23493388 kB
+
+``top-eco-11a``: eco on the routed top, stopped
+-----------------------------------------------
+
+The eco by difference ran on ``top-route-11``'s routed database at
+``THREADS=12``, with the margins of ``top-eco-9c`` (20 ps setup, 15 ps hold,
+10% slew) and the clock balance in the window of 440 to 530 ps. On the
+extracted parasitics the database read as follows.
+
+.. code-block:: text
+
+   extracted worst slack: setup -91.2 ps, hold -16.7 ps, slew misses 71
+   max SS violating endpoints 375, TNS -9,413.6 ps; min FF violating endpoints 229
+   clock balance: clk before, 442.0 to 560.9 ps
+   clock balance: clk after, 440.7 to 554.6 ps without the changed nets' wires; 0 gates changed, 25 inputs moved, 3 buffers put in
+   [INFO RSZ-0051] Resized 1105 instances: 301 up, 0 up match, 0 down, 804 VT
+   [INFO RSZ-0032] Inserted 856 hold buffers.
+   after the repairs on this copy: setup -9.2 ps, hold -13.3 ps, slew misses 0 (changed nets estimated)
+   repair by difference: 884 cells added, 2238 changed, 0 removed, 2734 nets to route again
+
+The worst setup paths run from the core reset's second stage to the drain's
+connectivity registers (-91.2 ps) and into the link readers' data registers
+(-88.1 ps). On the first, the launching register is clocked at 553.7 ps and
+the capturing one, behind the drain's output gate, at 417.0 ps (SS, early
+derate). The slew misses were on the scan enable nets of the vertex queues.
+
+Every net was then routed again. The detailed router went from 36,603
+violations to 12,518, 12,171, 4,722, 3,596, 3,366, 3,188, 3,080, 2,949, 2,472
+and 2,057 in eleven rounds and two hours, against 646 after nine rounds in the
+route stage, and was stopped. Of the 856 new hold buffers, 775 stood in the
+return buffer's area (x 118 to 192 um, above y 135 um), 551 of them behind a
+beat register's output, with beat registers' and command entries' scan inputs
+as their loads.
+
+The cause was read on the routed database with the eco's own session. At a
+hold margin of 15 ps the repair takes in 1,292 endpoints, against 229 below
+0 ps, and with the scan controls free the count below 0 ps is the same, so the
+buffers come from the margin on scan paths that already pass. The clock
+balance added 26 scan paths below 0 ps (10 before, 36 after, worst -47.9 ps
+with the changed nets estimated), because it moved leaf buffers of those
+registers 40 to 88 ps earlier.
+
+The next eco (``top-eco-11b``) runs without the clock balance and with a hold
+margin of 10 ps, which still covers the 8.1 ps by which the full reroute moved
+hold in ``top-eco-9b``. Its router stops after 40 rounds, and the markers left
+are routed again, with the nets of the cells around each one, in up to three
+rounds of 20 (``flow/eco_tail.tcl``).
+

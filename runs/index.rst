@@ -463,12 +463,22 @@ an estimate.
      - Registered boundary
    * - ``top-route-11``
      - top, ``l2_rdata`` port buffers as hold cells
-     - detailed route, running when recorded (tree and route at ``THREADS=12``)
-     - -41.8
+     - detailed route (placement at ``THREADS=8``, tree and route at ``THREADS=12``)
+     - -41.8 (global route)
      - -1,634.9
      - -11.3 (both corners in one session)
      - 0
-     - 5 after 27 rounds
+     - 0 after 45 rounds
+     - 59,869
+     - Registered boundary
+   * - ``top-eco-11a``
+     - top, eco by difference on ``top-route-11``
+     - eco's detailed route, stopped after eleven rounds (``THREADS=12``)
+     - -9.2 (repair estimate; -91.2 before)
+     - -9,413.6 (before)
+     - -13.3 (both corners in one session)
+     - 0
+     - 2,057 after eleven rounds
      - 59,869
      - Registered boundary
 

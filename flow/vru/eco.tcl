@@ -18,21 +18,22 @@ set eco_constraints_again 1
 
 # routing every net again moved the slack after the repair: setup from -2.9 to -13.0 ps at SS (20 endpoints),
 # hold from +5.0 to -3.1 ps at FF (7 endpoints), and six pins came out up to 3.1 ps over the slew limit
-# (top-eco-9b, sign-off). The repairs aim that much further
+# (top-eco-9b, sign-off). The repairs aim that much further. A hold margin of 15 ps took 1,292 endpoints into
+# the repair on top-route-11, and 775 of its 856 hold buffers went into the return buffer's pin channels, most of
+# them on the scan paths between beat registers. The detailed route was still at 2,057 violations there after
+# eleven rounds (top-eco-11a). 10 ps covers the 8.1 ps seen in top-eco-9b
 set eco_setup_margin 20
-set eco_hold_margin 15
+set eco_hold_margin 10
 set eco_slew_margin 10
 
-# clock arrivals balanced across both levels before the repairs (flow/clock_balance.tcl), on the extracted
-# parasitics, in the window that the tree stage aims at (flow/vru/cts.tcl) widened by 5 ps each way. The slice's
-# registers arrive 227.9 to 291.6 ps after its clock pin at SS in its own views (slice-route-6), and flat timing
-# allows 595 ps at the latest register and a spread of 100 ps across both levels
-set clock_balance_high 530
-set clock_balance_low 440
-set clock_balance_block_offsets {vru_slice {227.9 291.6}}
-set clock_balance_pad_cell BUFx4_ASAP7_75t_L
-set clock_balance_pad_delay 25
-set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
-# a moved buffer's new wire stays short: on top-route-9 a leaf buffer 0.0 ps over the window would have moved
-# up two levels onto a net 69 um away that already drove 73 fF
-set clock_balance_reach 30
+# no clock balance in the eco. On top-route-11 it moved 25 leaf buffers of the return buffer's registers 40 to 88 ps
+# earlier, which put 26 more shift paths under 0 ps of hold (worst -47.9 ps), and the tree stage has already
+# balanced to its window (flow/vru/cts.tcl)
+
+# the route stage's detailed router was at 5 violations after 22 rounds, 3 after 32 and none after 45, and its
+# rounds that searched the stubborn tiles took 2 to 12 minutes in the end (top-route-11). The eco's router stops after 40
+# rounds, and the markers left are routed again with their neighbours' nets (flow/eco_tail.tcl)
+set route_iterations 40
+set marker_rounds 3
+set marker_reach 2.0
+set marker_iterations 20
