@@ -79,8 +79,9 @@ at the flip-flops of that instance, the reference of the slice's budgets.
 The required times at an output's driver come from the loads outside the
 instance alone. Both figures include the short wire between the pin and the
 cell inside, so they are pessimistic by a few picoseconds. Inputs held
-constant in functional mode (``scan_enable``, ``scan_mode`` and any tied link
-bit) and outputs that the top leaves unloaded are listed as not timed. A
+constant in functional mode (``scan_enable`` and any tied link bit), inputs
+that the slice does not read (``scan_mode``) and outputs that the top leaves
+unloaded are listed as not timed. A
 timed pin without a figure fails the check. The table gives, for each port
 or bus, the budget, the worst actual over the four instances and all corners,
 where it occurs and the margin.

@@ -520,3 +520,84 @@ hold in ``top-eco-9b``. Its router stops after 40 rounds, and the markers left
 are routed again, with the nets of the cells around each one, in up to three
 rounds of 20 (``flow/eco_tail.tcl``).
 
+
+``top-eco-11b``: eco without the clock balance, at 10 ps of hold margin
+-----------------------------------------------------------------------
+
+The same routed database read the same before the repairs. With no clock
+balance and a hold margin of 10 ps, the repair took in 515 hold endpoints and
+put in 68 hold buffers, against 856 in ``top-eco-11a``.
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 1178 instances: 298 up, 0 up match, 0 down, 880 VT
+   [INFO RSZ-0046] Found 515 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 68 hold buffers.
+   after the repairs on this copy: setup -8.9 ps, hold -13.3 ps, slew misses 0 (changed nets estimated)
+   repair by difference: 93 cells added, 1525 changed, 0 removed, 1091 nets to route again (998 had wires)
+
+The hold figure is that of the held ``l2_rdata`` paths in a session with both
+corners. Every net was then routed again, and the run was still in its
+detailed route when this record was written.
+
+Flat timing on the route stage's database
+-----------------------------------------
+
+To see the boundary before the eco ended, ``make flat-timing`` was run on the
+route stage's database of ``top-route-11`` (written out by the final stage in
+a folder of its own, no eco) with ``slice-route-6``. These figures are not the
+rebudget's: that needs the closed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - setup WNS
+     - -94.2 ps (TNS -9,895.3)
+     -
+     -
+   * - hold WNS
+     - +1.8 ps
+     - -1.8 ps
+     - -16.7 ps
+   * - ``clk`` arrival, top's registers (late)
+     - 442.0 to 560.9 ps
+     - 330.3 to 432.2 ps
+     - 268.0 to 361.3 ps
+   * - ``clk`` arrival, slices' registers (late)
+     - 481.5 to 558.7 ps
+     - 358.1 to 423.8 ps
+     - 290.2 to 350.0 ps
+   * - spread, at most 100 ps
+     - 118.9 ps
+     - 101.8 ps
+     - 93.3 ps
+   * - mean arrival at the unit's port registers
+     - 466.7 ps
+     - 346.0 ps
+     - 279.9 ps
+
+The paths through the slice pins have room on both sides: the worst setup
+slack through an input pin of any instance is +140.6 ps and through an output
+pin +151.4 ps, and the worst hold slack through a pin is +52.2 ps at SS and
++33.6 ps at TT. The port table still puts slice pins over the first budget
+(400 ps maximum, 20 and 0 ps minimum). ``rst_n`` arrives 407.4 ps after the
+slice's mean at SS, the scan ports 650.7 ps (``scan_in``) and 592.8 ps
+(``scan_out``) in ``func``, and on the outputs the spine's capturing registers
+need the slice's data to change no earlier than 3.0 to 48.5 ps after the
+slice's mean (``link_ready`` the most), which a minimum output delay of 0 ps
+does not allow. Between the worst actual and the slice side's limit there
+are 272 ps or more on the latest delay of every functional port (115.5 and
+142.9 ps on ``scan_in`` and ``scan_out``), and 6.8 ps (``vret_data``), 25.1 ps
+(``link_data``) and 43.6 ps or more on the earliest (1.4 ps on ``scan_in``). A
+rebudget from these figures would leave room on both sides of every port,
+little of it on the earliest delay of ``vret_data`` and ``scan_in``.
+
+``runs/vru_route_11.png`` is drawn from the same database
+(``scripts/layout_image.tcl`` at a width of 1,800 pixels, scaled to 900).
+
+``scan_mode`` was reported as untimed because the slice does not read it. The
+check now lists an input that has no load inside the slice as not timed.

@@ -481,6 +481,16 @@ an estimate.
      - 2,057 after eleven rounds
      - 59,869
      - Registered boundary
+   * - ``top-eco-11b``
+     - top, as ``top-eco-11a`` without the clock balance, hold margin 10 ps
+     - eco's detailed route, running when recorded (``THREADS=12``)
+     - -8.9 (repair estimate)
+     -
+     - -13.3 (both corners in one session)
+     - 0
+     -
+     - 59,869
+     - Registered boundary
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).

@@ -438,8 +438,13 @@ foreach instance $instances {
           }
         }
       }
-      if {$highest eq "" || $lowest eq "" || $inside_max eq "" || $inside_min eq ""} {
-        set status [expr {[llength $inner] && [sta::pin_sim_logic_value [lindex $inner 0]] in {0 1} ? "constant" : "untimed"}]
+      if {![llength $inner]} {
+        # an input that the slice does not read (scan_mode)
+        set status unloaded
+        set inside_max ""
+        set inside_min ""
+      } elseif {$highest eq "" || $lowest eq "" || $inside_max eq "" || $inside_min eq ""} {
+        set status [expr {[sta::pin_sim_logic_value [lindex $inner 0]] in {0 1} ? "constant" : "untimed"}]
         set inside_max ""
         set inside_min ""
       } else {

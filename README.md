@@ -8,7 +8,7 @@ hashed table and gives every unique vertex a slot. The spine returns each
 batch's vertex list and connectivity in order on its south edge. The unit is
 built in the ASAP7 PDK at 1.0 GHz at the slow corner.
 
-![placed unit (top-route-11), 309.5 x 193.4 um: four slices, the 76 um spine with the return buffer's eight register files at its north end, the keep-out south of centre and the north and south pins spread along the spine](runs/vru_place.png)
+![routed unit (top-route-11, route stage before the eco), 309.5 x 193.4 um: four slices, the 76 um spine with the return buffer's eight register files at its north end, the keep-out south of centre and the west pins of the draw command and register port](runs/vru_route_11.png)
 
 The design is **not signed off**. Every slice port is registered on both
 sides, with credits on the slice interfaces, the links read straight from the
@@ -17,18 +17,17 @@ of the specification and its design review). The slice with boundary
 registers is routed to GDS (`slice-route-6`, 115.668 x 89.64 um) and passes
 the sign-off command (SIGNOFF PASS, 28 checks, setup +16.8 ps, hold +5.1 ps,
 recorded in `runs/signoff.csv`). The top on that slice (309.496 x 193.44 um,
-1.60 to 1, spine 76 um, spine chains of 1,902 to 1,940 flops) is not yet
-routed. Its north and south pins are now placed apart, which cleared the
-south edge, and its clock tree is trimmed to a window shared with the slices,
-which took setup after global routing from -87.0 to -45.8 ps at SS
-(`top-route-10`, `top-route-11`). Hold delay on the L2 data and on the register
-files' write data had crowded the top of the return buffer's two pin
-channels, where the detailed router stalled. With the L2 data's hold delay
-in its port buffers, the router was down to 5 violations after 22 rounds
-and still running when this was written (run record Registered boundary,
-`top-route-11a` to `top-route-11`). The unit's sign-off,
-flat timing and the rebudget of the slice ports are still to run, and the
-picture above shows the unit placed, not routed. The unit retires a batch in
+1.60 to 1, spine 76 um, spine chains of 1,902 to 1,940 flops) is routed with
+no violation after 45 rounds of the detailed router (`top-route-11`), but its
+eco is not finished: the first attempt put 775 hold buffers into the return
+buffer's pin channels and was stopped with 2,057 router violations
+(`top-eco-11a`), and the second, with 68 hold buffers, was still routing when
+this was written (`top-eco-11b`). The top has not been through the sign-off
+command on this design, and flat timing has run only on the route stage's
+database, before the eco (setup -94.2 ps at SS, every boundary path with room
+on both sides). The rebudget of the slice ports, which needs the closed unit,
+has not been made. The picture above is that route stage's database (run
+record Registered boundary). The unit retires a batch in
 36.00 cycles on each slice, within the 40 that the requirements give at four
 hash banks, because 32 would need more spine storage than four chains hold.
 Each miss stands in `signoff/pending` with its figure. The specification and
@@ -47,7 +46,7 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top -45.8 ps setup at SS after global route, not yet routed | `slice-route-6`, `top-route-11` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top routed but not repaired, -94.2 ps setup at SS (flat timing before the eco) | `slice-route-6`, `top-route-11` |
 | slice batch time, strip-ordered list | at most 32 cycles alone; 40 in the unit at 4 banks | 24.00 cycles (slice bench); 36.00 on every slice in the unit | slice bench `workload`; unit bench `workload` (`fn-top`) |
 | unit rate | about 12 indices a cycle at 32 cycles a batch | 10.67 | unit bench `workload` (`fn-top`) |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8, first design) | `slice-synth-hb4`, `slice-synth-hb8` |
@@ -59,9 +58,9 @@ estimates. Placement figures have ideal clocks.
 | channels between slices | at most 12 um | 11.69 um | `top-route-11` placement |
 | keep-out | 25 x 30 um, no cells, no M1 to M6 | held (floorplan check) | `top-route-11` |
 | boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um; top 1,220 pins within 20 um (floorplan check) | `slice-route-6`, `top-route-11` placement |
-| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; flat timing and the rebudget not yet run on this design | |
+| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; rebudget not yet made; before the eco, every slice boundary path has slack (setup +140.6 ps, hold +33.6 ps) but `rst_n`, the scan ports and the outputs' minimum miss the first budget | `top-route-11` flat timing |
 | SLVT share | at most 35% a level | slice 0% | `slice-route-6` |
-| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 291.6 ps insertion, 63.7 ps skew at SS; flat not yet run | `slice-route-6` |
+| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 291.6 ps insertion, 63.7 ps skew at SS; flat before the eco: latest 560.9 ps, spread 118.9 ps at SS, 101.8 at TT, 93.3 at FF | `slice-route-6`, `top-route-11` flat timing |
 | static IR drop | 1% slice, 2% top | slice 0.87% | `slice-route-6` |
 | coverage | 90% of lines and branches a level | 100% lines and branches at both levels | `cov-top`, `cov-slice` at 676dfd9 |
 | sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 checks); top not yet signed off | `slice-route-6` |
