@@ -561,11 +561,14 @@ around the keep-out, and the north pair's pass the north end of the spine,
 which the return buffer and the 512-bit return crowd. Once the slice and the
 top have closed on the first budget, flat timing across both levels with the
 extracted parasitics of both gives, for every slice port in each of the four
-contexts, the actual delay outside the slice. The budget of each port is then
-set once to the worst of the four, rounded up to 10 ps, and the slice and the
-top are closed again. The budget record lists for every port its budget, the
-worst actual delay over the four contexts and the instance that gives it. No
-port is over its budget.
+contexts and at every corner, the actual delay outside the slice and the
+limit that the slice's side of the pin can take. The budget of each port, or
+bus, is then set once midway between its worst actual and its worst limit,
+latest and earliest alike, rounded down to 5 ps, so that each side keeps half
+the room. The slice and the top are then closed again. The budget record
+lists for every port its old budget, the worst actual outside, the worst
+limit inside, the new budget and the margin to each side. No port is over its
+budget.
 
 Resets
 ------
