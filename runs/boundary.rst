@@ -537,8 +537,11 @@ put in 68 hold buffers, against 856 in ``top-eco-11a``.
    repair by difference: 93 cells added, 1525 changed, 0 removed, 1091 nets to route again (998 had wires)
 
 The hold figure is that of the held ``l2_rdata`` paths in a session with both
-corners. Every net was then routed again, and the run was still in its
-detailed route when this record was written.
+corners. Every net was then routed again. The detailed router went from
+34,593 violations to 9,860, 9,408, 1,914, 953, 668, 506 and 433 in its first
+eight rounds (route stage: 910 after eight, ``top-eco-11a``: 2,949 after
+nine), and the run was still in its detailed route when this record was
+written.
 
 Flat timing on the route stage's database
 -----------------------------------------

@@ -488,7 +488,7 @@ an estimate.
      -
      - -13.3 (both corners in one session)
      - 0
-     -
+     - 433 after eight rounds, running
      - 59,869
      - Registered boundary
 
