@@ -120,29 +120,52 @@ net again there (``eco_reroute_all``). Routing every net again moves the slack
 that the repair left (setup from -2.9 ps on the eco's estimate to -13.0 ps
 at sign-off in ``top-eco-9b``), so the
 level sets wider repair margins (``eco_setup_margin`` 20 ps,
-``eco_hold_margin`` 15 ps and ``eco_slew_margin`` 10%; 5 each by default). A level may instead set
-``eco_threshold_only``, which makes threshold swaps alone on the fresh copy:
-the kit's threshold flavours of a cell differ only in their implant layers,
-so every wire stands and nothing is placed or routed again. The top used it
-for ``top-route-9``, which left hold and slew misses that need new cells.
-Ahead of the repairs the top's eco balances the ``clk`` arrivals across
-both levels on the routed tree (``flow/clock_balance.tcl``). The tree builder
-balances on its own wire estimates, and after routing two gated branches of
-the vertex queues arrived up to 628.4 ps after the ``clk`` pin at SS, while
-the SW slice's registers arrived from 468.7 ps (flat timing of
-``top-eco-9c``). The step reads late arrivals at SS from the extracted
-parasitics, counts a slice's registers as its clock pin's arrival plus the
-least and most insertion inside the slice, and brings every sink into a
-window (``clock_balance_low`` 495 ps to ``clock_balance_high`` 580 ps at the
-top). A clock gate whose branch is late gets the weakest of the kit's LVT
-gates that brings it under (ICGx2 to ICGx4, for the synthesised ICGx1 in
-RVT), which also gives its enable more setup time. A late branch that holds
-no gate may move up its chain of buffers, onto a net at most 30 um away. A
-branch or sink that arrives early gets buffers ahead of it, as many as fit
-under the window's top. A gate's own clock is never taken earlier, since its
-enable would lose as much setup time. Arrivals on the nets that the step
-changes are read without their wires, so the window lies 15 ps inside the
-limits of the specification's clock tree.
+``eco_hold_margin`` 10 ps and ``eco_slew_margin`` 10%; 5 each by default). At
+15 ps of hold margin the repair took in 1,292 hold endpoints on
+``top-route-11``, against 229 below 0 ps, and put 775 of its 856 hold buffers
+on the scan paths between the return buffer's beat registers, whose reroute
+was still at 2,057 violations after eleven rounds (``top-eco-11a``). The eco's
+detailed router stops after ``route_iterations`` rounds (40 at the top), and
+the markers left are routed again in up to ``marker_rounds`` rounds
+(``flow/eco_tail.tcl``): the wires of each marker's nets and of the nets of
+every cell within ``marker_reach`` (2 um) of it are taken off, and the
+router runs again for ``marker_iterations`` rounds. The report's lines are
+parsed one by one, and a line that the parser does not know stops the stage.
+
+A level may set ``eco_threshold_only``, which makes threshold swaps alone on
+the fresh copy: the kit's threshold flavours of a cell differ only in their
+implant layers, so every wire stands and nothing is placed or routed again.
+The top used it for ``top-route-9``, which left hold and slew misses that
+need new cells. A level that sets ``eco_rounds`` to 2 repairs the first
+round's routed result once more (``7_eco_1.odb`` in, ``7_eco.odb`` out).
+The top does, with threshold swaps alone in the second round, so that a setup
+miss that the full reroute leaves costs no second detailed route; a second
+round that finds nothing to repair writes the database unchanged.
+
+Since the top's eco routes every signal net again, the route stage's wires
+serve only the eco's extracted parasitics, and the top's route stage stops its
+detailed router after 20 rounds (``flow/vru/route.tcl``). In ``top-route-11``
+the router was at 20 violations after 20 rounds and took 25 more to reach
+none, most of them on five markers among the beat registers.
+
+``flow/clock_balance.tcl`` balances the ``clk`` arrivals across both levels
+on a routed tree, ahead of the repairs. The top's eco ran it until
+``top-eco-11a`` and no longer does, since on ``top-route-11`` it moved 25 leaf
+buffers of the return buffer's registers 40 to 88 ps earlier and put 26 more
+shift paths under 0 ps of hold (worst -47.9 ps); the tree stage balances to
+its window instead (``flow/vru/cts.tcl``). The step reads late arrivals at SS
+from the extracted parasitics, counts a slice's registers as its clock pin's
+arrival plus the least and most insertion inside the slice, and brings every
+sink into a window (``clock_balance_low`` to ``clock_balance_high``). A clock
+gate whose branch is late gets the weakest of the kit's LVT gates that brings
+it under (ICGx2 to ICGx4, for the synthesised ICGx1 in RVT), which also gives
+its enable more setup time. A late branch that holds no gate may move up its
+chain of buffers, onto a net at most 30 um away. A branch or sink that arrives
+early gets buffers ahead of it, as many as fit under the window's top. A
+gate's own clock is never taken earlier, since its enable would lose as much
+setup time. Arrivals on the nets that the step changes are read without their
+wires, so the window lies 15 ps inside the limits of the specification's
+clock tree.
 
 Each timing view is written in a session with one corner loaded and
 without a driving cell on the clock, and a view whose clock pin has no tree

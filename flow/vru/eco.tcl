@@ -37,3 +37,11 @@ set route_iterations 40
 set marker_rounds 3
 set marker_reach 2.0
 set marker_iterations 20
+
+# a second round on the first round's routed result swaps thresholds alone, which keeps every wire, so that a
+# setup miss that the full reroute leaves costs no second detailed route. top-eco-11b's repair stopped at -8.9 ps
+# on its estimate against a 20 ps margin, and a full reroute has moved setup by about 10 ps (top-eco-9b)
+set eco_rounds 2
+if {$eco_input eq "7_eco_1"} {
+  set eco_threshold_only 1
+}
