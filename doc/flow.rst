@@ -115,8 +115,11 @@ routes it in a session of its own (``flow/eco_route.tcl``), since the router
 works on the session's database. On the fresh copy only the nets of new,
 moved or resized cells and the nets whose pins changed lose their wires, but
 the detailed route that started from the other nets' wires stayed at 782
-violations for sixty rounds (``top-eco-9a``), so the top routes every signal
-net again there (``eco_reroute_all``). Routing every net again moves the slack
+violations for sixty rounds (``top-eco-9a``), so the top routed every signal
+net again there (``eco_reroute_all``) until ``top-eco-11b``. On the present
+machine a full detailed route of the top takes its first rounds at about 16
+minutes each (``top-route-12``), and the top's eco again routes only the
+touched nets, with the marker rounds below for markers that stand. Routing every net again moves the slack
 that the repair left (setup from -2.9 ps on the eco's estimate to -13.0 ps
 at sign-off in ``top-eco-9b``), so the
 level sets wider repair margins (``eco_setup_margin`` 20 ps,
@@ -125,8 +128,9 @@ level sets wider repair margins (``eco_setup_margin`` 20 ps,
 ``top-route-11``, against 229 below 0 ps, and put 775 of its 856 hold buffers
 on the scan paths between the return buffer's beat registers, whose reroute
 was still at 2,057 violations after eleven rounds (``top-eco-11a``). The eco's
-detailed router stops after ``route_iterations`` rounds (40 at the top), and
-the markers left are routed again in up to ``marker_rounds`` rounds
+detailed router stops after ``route_iterations`` rounds (15 at the top), and
+the markers left are routed again in up to ``marker_rounds`` rounds (four of
+ten at the top)
 (``flow/eco_tail.tcl``): the wires of each marker's nets and of the nets of
 every cell within ``marker_reach`` (2 um) of it are taken off, and the
 router runs again for ``marker_iterations`` rounds. The report's lines are
@@ -142,11 +146,11 @@ The top does, with threshold swaps alone in the second round, so that a setup
 miss that the full reroute leaves costs no second detailed route; a second
 round that finds nothing to repair writes the database unchanged.
 
-Since the top's eco routes every signal net again, the route stage's wires
-serve only the eco's extracted parasitics, and the top's route stage stops its
-detailed router after 20 rounds (``flow/vru/route.tcl``). In ``top-route-11``
-the router was at 20 violations after 20 rounds and took 25 more to reach
-none, most of them on five markers among the beat registers.
+The top's route stage stops its detailed router after 20 rounds
+(``flow/vru/route.tcl``), and the markers that it leaves are cleared by the
+eco's route and marker rounds. In ``top-route-11`` the router was at 20
+violations after 20 rounds and took 25 more to reach none, most of them on
+five markers among the beat registers.
 
 ``flow/clock_balance.tcl`` balances the ``clk`` arrivals across both levels
 on a routed tree, ahead of the repairs. The top's eco ran it until

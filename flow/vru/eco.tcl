@@ -10,8 +10,15 @@ set eco_by_difference 1
 # the detailed route of the repaired copy, starting from the untouched nets' wires, came down from 3,092 to 782
 # violations in five rounds and then stayed at 782 for sixty (top-eco-9a: 99 hold buffers, 141 resized cells, 310
 # nets routed again). Shorts and end-of-line spacing around the new buffers on the vertex queues' return data
-# were the most of them. Every signal net is routed again, as in the route stage, which converged
-set eco_reroute_all 1
+# were the most of them. Every signal net was then routed again, as in the route stage, which converged
+# (top-eco-11b: 433 violations after eight rounds). But a full detailed route of the top takes its first three
+# rounds at about 16 minutes each at THREADS=12 on the present machine (top-route-12), and the route stage's 45
+# rounds would take about 3.5 hours there. The eco now routes again only the nets that the repair touched, and
+# the markers left go to the marker rounds below, which take the wires off every net within marker_reach of
+# each marker: the stall of top-eco-9a was of that kind, new buffers boxed in by their neighbours' wires
+# The route stage's router stops after 20 rounds (flow/vru/route.tcl), and the markers that it leaves are
+# cleared here with the eco's own
+set eco_reroute_all 0
 
 # the constraints are read again once the extracted parasitics are in (flow/eco.tcl)
 set eco_constraints_again 1
@@ -31,12 +38,13 @@ set eco_slew_margin 10
 # balanced to its window (flow/vru/cts.tcl)
 
 # the route stage's detailed router was at 5 violations after 22 rounds, 3 after 32 and none after 45, and its
-# rounds that searched the stubborn tiles took 2 to 12 minutes in the end (top-route-11). The eco's router stops after 40
-# rounds, and the markers left are routed again with their neighbours' nets (flow/eco_tail.tcl)
-set route_iterations 40
-set marker_rounds 3
+# rounds that searched the stubborn tiles took 2 to 12 minutes in the end (top-route-11). The eco's router stops after 15
+# rounds, since top-eco-9a's incremental route came down in five and then stood, and the markers left are routed
+# again with their neighbours' nets, in up to four rounds of ten (flow/eco_tail.tcl)
+set route_iterations 15
+set marker_rounds 4
 set marker_reach 2.0
-set marker_iterations 20
+set marker_iterations 10
 
 # a second round on the first round's routed result swaps thresholds alone, which keeps every wire, so that a
 # setup miss that the full reroute leaves costs no second detailed route. top-eco-11b's repair stopped at -8.9 ps
