@@ -117,8 +117,8 @@ moved or resized cells and the nets whose pins changed lose their wires, but
 the detailed route that started from the other nets' wires stayed at 782
 violations for sixty rounds (``top-eco-9a``), so the top routed every signal
 net again there (``eco_reroute_all``) until ``top-eco-11b``. On the present
-machine a full detailed route of the top takes its first rounds at about 16
-minutes each (``top-route-12``), and the top's eco again routes only the
+machine a full detailed route of the top took 16, 17, 14 and 9 minutes for
+its first four rounds (``top-route-12``), and the top's eco again routes only the
 touched nets, with the marker rounds below for markers that stand. Routing every net again moves the slack
 that the repair left (setup from -2.9 ps on the eco's estimate to -13.0 ps
 at sign-off in ``top-eco-9b``), so the

@@ -11,9 +11,9 @@ set eco_by_difference 1
 # violations in five rounds and then stayed at 782 for sixty (top-eco-9a: 99 hold buffers, 141 resized cells, 310
 # nets routed again). Shorts and end-of-line spacing around the new buffers on the vertex queues' return data
 # were the most of them. Every signal net was then routed again, as in the route stage, which converged
-# (top-eco-11b: 433 violations after eight rounds). But a full detailed route of the top takes its first three
-# rounds at about 16 minutes each at THREADS=12 on the present machine (top-route-12), and the route stage's 45
-# rounds would take about 3.5 hours there. The eco now routes again only the nets that the repair touched, and
+# (top-eco-11b: 433 violations after eight rounds). But on the present machine a full detailed route of the top
+# took 16, 17, 14 and 9 minutes for its first four rounds at THREADS=12 (top-route-12), and a full reroute would
+# leave no time for the checks in a session. The eco now routes again only the nets that the repair touched, and
 # the markers left go to the marker rounds below, which take the wires off every net within marker_reach of
 # each marker: the stall of top-eco-9a was of that kind, new buffers boxed in by their neighbours' wires
 # The route stage's router stops after 20 rounds (flow/vru/route.tcl), and the markers that it leaves are
