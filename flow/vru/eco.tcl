@@ -50,6 +50,7 @@ set marker_iterations 10
 # setup miss that the full reroute leaves costs no second detailed route. top-eco-11b's repair stopped at -8.9 ps
 # on its estimate against a 20 ps margin, and a full reroute has moved setup by about 10 ps (top-eco-9b)
 set eco_rounds 2
-if {$eco_input eq "7_eco_1"} {
+# eco_input is set by flow/eco.tcl, not by the route session of flow/eco_route.tcl
+if {[info exists eco_input] && $eco_input eq "7_eco_1"} {
   set eco_threshold_only 1
 }
