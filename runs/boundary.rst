@@ -540,8 +540,8 @@ The hold figure is that of the held ``l2_rdata`` paths in a session with both
 corners. Every net was then routed again. The detailed router went from
 34,593 violations to 9,860, 9,408, 1,914, 953, 668, 506 and 433 in its first
 eight rounds (route stage: 910 after eight, ``top-eco-11a``: 2,949 after
-nine), and the run was still in its detailed route when this record was
-written.
+nine). The session's stop ended it there, and the build folder did not
+survive to the next session.
 
 Flat timing on the route stage's database
 -----------------------------------------
@@ -604,3 +604,113 @@ little of it on the earliest delay of ``vret_data`` and ``scan_in``.
 
 ``scan_mode`` was reported as untimed because the slice does not read it. The
 check now lists an input that has no load inside the slice as not timed.
+
+A new machine
+-------------
+
+The next session had a new machine and an empty build folder, so both levels
+were built again from the committed files.
+
+``slice-route-6`` was built again at ``THREADS=8`` and repeated: the sign-off
+command gives SIGNOFF PASS (29 checks, setup +16.8 ps, hold +5.1 ps), the
+routed-level check gives an insertion delay of 227.9 to 291.6 ps at SS and a
+skew of 63.7, 54.9 and 50.3 ps at SS, TT and FF, the scan shift passes on the
+four chains of 1,168 to 1,170 flops, and the hand-off check annotates 33,711
+of 33,768 nets at each corner. Its stages took 79 minutes here (route 2,931 s,
+eco 1,271 s).
+
+``top-route-12``: the route stage stopped after 20 rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built from its sources on that slice with ``top-route-11``'s
+settings, placement at ``THREADS=8`` and the rest at ``THREADS=12``, except
+that the route stage's detailed router now stops after 20 rounds
+(``flow/vru/route.tcl``). It did not repeat ``top-route-11`` exactly: the
+figures below differ from that run's by 0.1 to 0.6 ps and by a few endpoints
+from the tree stage on. The cause was not looked into; ``top-route-11`` was
+made from a tree database of an earlier session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps), SS and FF in one session
+   * - clock tree, after repair
+     - -11.5 / -26.5
+     - -8.1 (138 endpoints)
+   * - global route, before repair
+     - -45.8 / -1,631.5
+     - -23.0
+   * - global route, after repair
+     - -41.4 / -1,605.0
+     - -12.2 (316 endpoints)
+
+Global routing had no overflow (M3 45.4%). On this machine the detailed
+router took 16, 17, 14 and 9 minutes for its first four rounds, against about
+ten before, and went from 40,258 violations to 11,044, 10,138, 2,194, 1,284,
+940, 679, 675, 577, 468, 258, 150, 112, 102, 80, 77, 77, 78, 43, 42 and 39 in
+its 21 rounds (``top-route-11``: 20 after the same count). The antenna check
+found nothing, and the stage took 2 h 2 min (23.1 GB).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 39.
+   router markers 39
+   WARNING: 39 routing violations remain, see build/vru/reports/7_route_drc.rpt
+   route 7341.20 s 23131652 kB
+
+A full reroute of every net in the eco would take about as long, so the eco
+now routes again only the nets that its repair touched, starting from the
+other nets' wires, and clears the markers that stand (the route stage's among
+them) in up to four marker rounds (``flow/eco_tail.tcl``), each of which takes
+the wires off the nets of every cell within 2 um of a marker.
+
+``top-eco-12a``: eco by difference, touched nets routed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the extracted parasitics of ``top-route-12`` the eco read the following
+before its repairs, and then repaired with the margins of ``top-eco-11b``.
+
+.. code-block:: text
+
+   extracted worst slack: setup -89.7 ps, hold -21.8 ps, slew misses 71
+   max SS violating endpoints 394; min FF violating endpoints 227
+   [INFO RSZ-0051] Resized 1351 instances: 320 up, 0 up match, 0 down, 1031 VT
+   [INFO RSZ-0046] Found 574 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 131 hold buffers.
+   after the repairs on this copy: setup -9.2 ps, hold -11.4 ps, slew misses 0 (changed nets estimated)
+   repair by difference: 158 cells added, 1707 changed, 0 removed (182221 filler cells out), 49443 nets compared, 1335 nets to route again (1177 had wires)
+
+The first attempt stopped as its route session began, since the second
+round's setting in ``flow/vru/eco.tcl`` read a variable that only the repair
+session has. It was fixed and the eco made again, with the same repair.
+
+The session's stop ended this run in its route of the touched nets, and the
+build folder did not survive to the next session, so its result is not known.
+
+The setup misses before the repair are where ``top-route-11`` had them, and
+their cause is in the tree. The spine's free registers hang on the register
+tree (``clk_regs``), which seven delay buffers put behind the root, while the
+gated branches hang below clock gates on the other tree (``clk``). After
+routing the free registers arrive at about 560 ps at SS, while the drain's
+output gate and the link readers' gates clock their registers at 415 to
+441 ps, so a path from a free register into such a branch loses 120 to 145 ps
+of the cycle:
+
+.. code-block:: text
+
+   u_spine.u_core_reset.stage2 -> u_spine.u_drain.conn_data[23], SS, extracted, before the repair
+   560.3  ^ u_spine.u_core_reset.stage2$_DFF_P_/CLK      (delaybuf_107 to 113, clkbuf_leaf_92_clk_regs)
+  1463.0  v u_spine.u_drain.conn_data[23]$_SDFF_PN0_/D   (903 ps of logic behind the core reset)
+  1415.0  ^ u_spine.u_drain.conn_data[23]$_SDFF_PN0_/CLK (clkbuf_leaf_26_clk, u_drain.u_output_gate, 76 ps of branch)
+   -89.7  slack
+   u_spine.g_reader[2].u_reader.read_size[1] -> link_data[32]: launch 562.2, capture 440.6, slack -89.4
+
+The register tree's level from ``clkbuf_2_3_0_clk_regs`` to
+``clkbuf_3_7_0_clk_regs`` alone takes 91.6 ps on its routed wire, and the
+tree stage's window (445 to 525 ps on placement estimates) did not allow for
+that. The same gap is the 118.9 ps spread of ``top-route-11``'s flat timing.
+A tree with fewer delay buffers ahead of the register tree, set from the
+routed arrivals rather than the placement estimate, would take most of it
+away, at the cost of another route of the top.

@@ -483,14 +483,34 @@ an estimate.
      - Registered boundary
    * - ``top-eco-11b``
      - top, as ``top-eco-11a`` without the clock balance, hold margin 10 ps
-     - eco's detailed route, running when recorded (``THREADS=12``)
+     - eco's detailed route, ended by a session stop after eight rounds (``THREADS=12``)
      - -8.9 (repair estimate)
      -
      - -13.3 (both corners in one session)
      - 0
-     - 433 after eight rounds, running
+     - 433 after eight rounds
      - 59,869
      - Registered boundary
+   * - ``top-route-12``
+     - top, as ``top-route-11`` on a new machine, detailed router stopped after 20 rounds
+     - detailed route (placement at ``THREADS=8``, tree and route at ``THREADS=12``)
+     - -41.4 (global route)
+     - -1,605.0
+     - -12.2 (both corners in one session)
+     - 0
+     - 39 after 21 rounds
+     - 59,869
+     - A new machine
+   * - ``top-eco-12a``
+     - top, eco by difference on ``top-route-12``, touched nets routed again
+     - route of the touched nets, ended by a session stop (``THREADS=12``)
+     - -9.2 (repair estimate)
+     -
+     - -11.4 (repair estimate)
+     - 0
+     - not known
+     - 59,869
+     - A new machine
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).
