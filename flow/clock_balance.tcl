@@ -213,16 +213,23 @@ proc balance_early {net} {
   }
 }
 
+# a level may name the steps that it wants in clock_balance_steps (gates, late, early); all three by default
 proc balance_clock {root} {
   set ::clock_balance_gates 0
   set ::clock_balance_moved 0
   set ::clock_balance_pads 0
+  set steps [expr {[info exists ::clock_balance_steps] ? $::clock_balance_steps : {gates late early}}]
+  foreach step $steps {
+    if {$step ni {gates late early}} {
+      error "clock balance: no step $step"
+    }
+  }
   set net [$::balance_block findNet $root]
   lassign [branch_range $net] least most
-  puts [format "clock balance: %s before, %.1f to %.1f ps" $root $least $most]
-  balance_gates $net
-  balance_late $net
-  balance_early $net
+  puts [format "clock balance: %s before, %.1f to %.1f ps, steps %s" $root $least $most [join $steps {, }]]
+  foreach step $steps {
+    balance_$step $net
+  }
   lassign [branch_range $net] least most
   puts [format "clock balance: %s after, %.1f to %.1f ps without the changed nets' wires; %d gates changed, %d inputs\
     moved, %d buffers put in" $root $least $most $::clock_balance_gates $::clock_balance_moved $::clock_balance_pads]

@@ -33,9 +33,26 @@ set eco_setup_margin 20
 set eco_hold_margin 10
 set eco_slew_margin 10
 
-# no clock balance in the eco. On top-route-11 it moved 25 leaf buffers of the return buffer's registers 40 to 88 ps
-# earlier, which put 26 more shift paths under 0 ps of hold (worst -47.9 ps), and the tree stage has already
-# balanced to its window (flow/vru/cts.tcl)
+# clock balance on the extracted parasitics, early branches only
+# the tree stage balances to its window on placement estimates (flow/vru/cts.tcl), and routing moved both ends
+# of it: on top-route-12's extracted parasitics the spine's free registers on the register tree arrive at about
+# 560 ps at SS, while the drain's output gate and the link readers' gates clock their registers at 415 to 441 ps
+# and the slices' registers start at about 434 ps. Paths from a free register into such a branch or into a slice
+# lost 120 to 145 ps of the cycle (setup -89.7 ps before the repair, top-eco-12a). Buffers now go ahead of each
+# branch, gate or slice clock pin whose earliest register arrives before clock_balance_low, as many as keep its
+# latest at or before clock_balance_high, which is the free registers' routed arrival, so that no register
+# becomes the latest. The late side is left alone: moving leaf buffers of late branches up their chains on
+# top-route-11 put 25 leaf buffers of the return buffer's registers 40 to 88 ps earlier and 26 more shift paths
+# under 0 ps of hold (worst -47.9 ps). A window of 100 ps is also the spread that flat timing allows
+set clock_balance_steps {early}
+set clock_balance_low 460
+set clock_balance_high 560
+set clock_balance_pad_cell BUFx4_ASAP7_75t_L
+set clock_balance_pad_delay 25
+set clock_balance_reach 30
+set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+# the slices' registers arrive this long after their clock pins at SS (slice-route-6's view)
+set clock_balance_block_offsets {vru_slice {227.9 291.6}}
 
 # the route stage's detailed router was at 5 violations after 22 rounds, 3 after 32 and none after 45, and its
 # rounds that searched the stubborn tiles took 2 to 12 minutes in the end (top-route-11). The eco's router stops after 15

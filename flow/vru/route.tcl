@@ -4,7 +4,8 @@
 set allow_congestion 1
 set congestion_iterations 20
 
-# the detailed router stops after 20 rounds. The eco that follows routes every signal net again, so the route
-# stage's wires serve only its extracted parasitics: top-route-11 was at 20 violations after 20 rounds and took
-# 25 more to reach none, the most of them spent on five markers among the beat registers
+# the detailed router stops after 20 rounds, and the markers that it leaves are cleared by the eco's marker
+# rounds, which take the wires off every net around each marker (flow/vru/eco.tcl): top-route-11 was at 20
+# violations after 20 rounds and took 25 more to reach none, the most of them spent on five markers among the
+# beat registers
 set route_iterations 20
