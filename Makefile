@@ -237,7 +237,7 @@ handoff-test:
 # step does not stop the others; the target fails at the end if any did. Each level is built at the thread
 # count of its recorded run (runs/index.rst), since a route repeats exactly only at the same count
 SLICE_THREADS ?= 8
-TOP_THREADS ?= 12
+TOP_THREADS ?= 14
 TOP_PLACE_THREADS ?= 8
 SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice THREADS=$(SLICE_THREADS) handoff" \

@@ -249,7 +249,7 @@ Make targets
 exactly only at the same thread count. The slice runs from ``slice-route-5``
 on use 8, and each top run names its count in its record. ``make signoff``
 builds the slice at ``SLICE_THREADS`` (default 8) and the top at
-``TOP_THREADS`` (default 12), the counts of the recorded runs. ``CORNERS``
+``TOP_THREADS`` (default 14, placement at 8), the counts of the recorded runs. ``CORNERS``
 (default ``SS TT FF``) lists the corners of the timing models. ``BUILD``
 defaults to ``build/$(LEVEL)``. ``RTL_LIST`` names a file that replaces the
 level's source list, for bring-up on other sources. ``SLICE_VIEWS`` names a

@@ -33,20 +33,25 @@ set eco_setup_margin 20
 set eco_hold_margin 10
 set eco_slew_margin 10
 
-# clock balance on the extracted parasitics, early branches only
-# the tree stage balances to its window on placement estimates (flow/vru/cts.tcl), and routing moved both ends
-# of it: on top-route-12's extracted parasitics the spine's free registers on the register tree arrive at about
-# 560 ps at SS, while the drain's output gate and the link readers' gates clock their registers at 415 to 441 ps
-# and the slices' registers start at about 434 ps. Paths from a free register into such a branch or into a slice
-# lost 120 to 145 ps of the cycle (setup -89.7 ps before the repair, top-eco-12a). Buffers now go ahead of each
-# branch, gate or slice clock pin whose earliest register arrives before clock_balance_low, as many as keep its
-# latest at or before clock_balance_high, which is the free registers' routed arrival, so that no register
-# becomes the latest. The late side is left alone: moving leaf buffers of late branches up their chains on
-# top-route-11 put 25 leaf buffers of the return buffer's registers 40 to 88 ps earlier and 26 more shift paths
-# under 0 ps of hold (worst -47.9 ps). A window of 100 ps is also the spread that flat timing allows
+# clock balance on the extracted parasitics
+# the tree stage balances to its window on placement estimates (flow/vru/cts.tcl), and its register file clock
+# buffers all join the register tree at one level-2 net, whose 16 extra loads take it to 51.5 fF and a slew of
+# 65.9 ps at SS. The two level-3 buffers behind it then take 85.7 ps in place of about 36, so the quarter of the
+# spine's free registers below them arrives at 540 to 580 ps, while the drain's output gate and the link readers'
+# gates clock their registers at about 440 ps and the slices' registers start at about 434 ps. Paths from those
+# free registers into such a branch lost 120 to 145 ps of the cycle (setup -89.0 ps before the repair,
+# top-route-13). A tree buffer whose output slews over 50 ps now takes the strongest buffer
+# (flow/eco_difference.tcl), and the early step of the balance then puts buffers ahead of each branch, gate or
+# slice clock pin whose earliest register arrives before clock_balance_low, as many as keep its latest at or
+# before clock_balance_high. The late side is left alone: moving leaf buffers of late branches up their chains
+# on top-route-11 put 25 leaf buffers of the return buffer's registers 40 to 88 ps earlier and 26 more shift
+# paths under 0 ps of hold (worst -47.9 ps). The
+# window is the 100 ps spread that flat timing allows, ending about where the faster register tree will end
 set clock_balance_steps {early}
-set clock_balance_low 460
-set clock_balance_high 560
+set clock_balance_slew 50
+set clock_balance_driver_cell BUFx24_ASAP7_75t_L
+set clock_balance_low 445
+set clock_balance_high 545
 set clock_balance_pad_cell BUFx4_ASAP7_75t_L
 set clock_balance_pad_delay 25
 set clock_balance_reach 30
