@@ -115,11 +115,11 @@ routes it in a session of its own (``flow/eco_route.tcl``), since the router
 works on the session's database. On the fresh copy only the nets of new,
 moved or resized cells and the nets whose pins changed lose their wires, but
 the detailed route that started from the other nets' wires stayed at 782
-violations for sixty rounds (``top-eco-9a``), so the top routed every signal
-net again there (``eco_reroute_all``) until ``top-eco-11b``. On the present
-machine a full detailed route of the top took 16, 17, 14 and 9 minutes for
-its first four rounds (``top-route-12``), and the top's eco again routes only the
-touched nets, with the marker rounds below for markers that stand. Routing every net again moves the slack
+violations for sixty rounds (``top-eco-9a``) and went from 16,052 to 7,294
+in ten (``top-eco-13b``), so the top routes every signal net again
+(``eco_reroute_all``), which converged in ``top-eco-11b``. On the present
+machine the route stage's 21 rounds take 63 minutes at 14 threads
+(``top-route-13``). Routing every net again moves the slack
 that the repair left (setup from -2.9 ps on the eco's estimate to -13.0 ps
 at sign-off in ``top-eco-9b``), so the
 level sets wider repair margins (``eco_setup_margin`` 20 ps,
@@ -128,7 +128,7 @@ level sets wider repair margins (``eco_setup_margin`` 20 ps,
 ``top-route-11``, against 229 below 0 ps, and put 775 of its 856 hold buffers
 on the scan paths between the return buffer's beat registers, whose reroute
 was still at 2,057 violations after eleven rounds (``top-eco-11a``). The eco's
-detailed router stops after ``route_iterations`` rounds (15 at the top), and
+detailed router stops after ``route_iterations`` rounds (20 at the top), and
 the markers left are routed again in up to ``marker_rounds`` rounds (four of
 ten at the top)
 (``flow/eco_tail.tcl``): the wires of each marker's nets and of the nets of
@@ -153,11 +153,7 @@ violations after 20 rounds and took 25 more to reach none, most of them on
 five markers among the beat registers.
 
 ``flow/clock_balance.tcl`` balances the ``clk`` arrivals across both levels
-on a routed tree, ahead of the repairs. The top's eco ran it until
-``top-eco-11a`` and no longer does, since on ``top-route-11`` it moved 25 leaf
-buffers of the return buffer's registers 40 to 88 ps earlier and put 26 more
-shift paths under 0 ps of hold (worst -47.9 ps); the tree stage balances to
-its window instead (``flow/vru/cts.tcl``). The step reads late arrivals at SS
+on a routed tree, ahead of the repairs. The step reads late arrivals at SS
 from the extracted parasitics, counts a slice's registers as its clock pin's
 arrival plus the least and most insertion inside the slice, and brings every
 sink into a window (``clock_balance_low`` to ``clock_balance_high``). A clock
@@ -168,8 +164,18 @@ chain of buffers, onto a net at most 30 um away. A branch or sink that arrives
 early gets buffers ahead of it, as many as fit under the window's top. A
 gate's own clock is never taken earlier, since its enable would lose as much
 setup time. Arrivals on the nets that the step changes are read without their
-wires, so the window lies 15 ps inside the limits of the specification's
-clock tree.
+wires. A level names the steps that it runs in ``clock_balance_steps``.
+
+The drivers step gives ``BUFx24`` to every tree buffer whose output slews
+over ``clock_balance_slew`` (50 ps at the top) at SS. The tree stage hangs the
+register files' 16 clock buffers on one level-2 net of the register tree,
+which then slews at 58.8 ps on the placement estimate and 65.9 ps routed, and
+both level-3 buffers behind it took 85.7 ps (``top-route-13``). The top's eco
+runs the drivers step on the extracted parasitics, followed by the early step with
+a window of 445 to 545 ps. The late step is not run at the top, since on
+``top-route-11`` it moved 25 leaf buffers of the return buffer's registers 40
+to 88 ps earlier and put 26 more shift paths under 0 ps of hold (worst
+-47.9 ps).
 
 Each timing view is written in a session with one corner loaded and
 without a driving cell on the clock, and a view whose clock pin has no tree

@@ -179,6 +179,33 @@ proc balance_late {net} {
   }
 }
 
+# slow tree nets: a stronger driver
+# a tree buffer whose output slews over clock_balance_slew at SS takes clock_balance_driver_cell, since the
+# buffers that it drives lose far more than the driver's own delay
+proc balance_drivers {net} {
+  global clock_balance_slew clock_balance_driver_cell
+  foreach load [clock_loads $net] {
+    lassign $load kind iterm child
+    if {$kind ne "cell"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && $master ne $clock_balance_driver_cell} {
+      set pin [get_pins [$inst getName]/Y]
+      set slew [get_property $pin slew_max_rise]
+      if {$slew eq ""} {
+        error "clock balance: no slew at [$inst getName]/Y"
+      }
+      if {$slew > $clock_balance_slew} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_balance_driver_cell]
+        incr ::clock_balance_drivers
+        puts [format "clock balance: %s from %s to %s, output slew %.1f ps, now %.1f ps" [$inst getName] $master \
+          $clock_balance_driver_cell $slew [get_property $pin slew_max_rise]]
+      }
+    }
+    balance_drivers $child
+  }
+}
+
 # early branches and sinks: buffers ahead of them
 proc balance_early {net} {
   global clock_balance_high clock_balance_low clock_balance_pad_cell clock_balance_pad_delay
@@ -213,14 +240,16 @@ proc balance_early {net} {
   }
 }
 
-# a level may name the steps that it wants in clock_balance_steps (gates, late, early); all three by default
+# a level may name the steps that it wants in clock_balance_steps (drivers, gates, late, early), in order; the
+# last three by default
 proc balance_clock {root} {
   set ::clock_balance_gates 0
   set ::clock_balance_moved 0
   set ::clock_balance_pads 0
+  set ::clock_balance_drivers 0
   set steps [expr {[info exists ::clock_balance_steps] ? $::clock_balance_steps : {gates late early}}]
   foreach step $steps {
-    if {$step ni {gates late early}} {
+    if {$step ni {drivers gates late early}} {
       error "clock balance: no step $step"
     }
   }
@@ -231,6 +260,7 @@ proc balance_clock {root} {
     balance_$step $net
   }
   lassign [branch_range $net] least most
-  puts [format "clock balance: %s after, %.1f to %.1f ps without the changed nets' wires; %d gates changed, %d inputs\
-    moved, %d buffers put in" $root $least $most $::clock_balance_gates $::clock_balance_moved $::clock_balance_pads]
+  puts [format "clock balance: %s after, %.1f to %.1f ps without the changed nets' wires; %d drivers changed, %d gates\
+    changed, %d inputs moved, %d buffers put in" $root $least $most $::clock_balance_drivers $::clock_balance_gates \
+    $::clock_balance_moved $::clock_balance_pads]
 }

@@ -17,35 +17,6 @@ remove_fillers
 global_route -start_incremental
 if {[info exists clock_balance_high]} {
   source flow/clock_balance.tcl
-
-  # slow tree nets: a stronger driver
-  # a tree buffer whose output slews over clock_balance_slew at SS takes clock_balance_driver_cell, since the
-  # buffers that it drives lose far more than the driver's own delay
-  proc balance_drivers {net} {
-    global clock_balance_slew clock_balance_driver_cell
-    foreach load [clock_loads $net] {
-      lassign $load kind iterm child
-      if {$kind ne "cell"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] && $master ne $clock_balance_driver_cell} {
-        set pin [get_pins [$inst getName]/Y]
-        set slew [get_property $pin slew_max_rise]
-        if {$slew eq ""} {
-          error "clock balance: no slew at [$inst getName]/Y"
-        }
-        if {$slew > $clock_balance_slew} {
-          $inst swapMaster [[ord::get_db] findMaster $clock_balance_driver_cell]
-          puts [format "clock balance: %s from %s to %s, output slew %.1f ps, now %.1f ps" [$inst getName] $master \
-            $clock_balance_driver_cell $slew [get_property $pin slew_max_rise]]
-        }
-      }
-      balance_drivers $child
-    }
-  }
-  if {[info exists clock_balance_slew]} {
-    balance_drivers [$balance_block findNet clk]
-  }
   balance_clock clk
 }
 if {$slew_misses > 0} {

@@ -7,18 +7,13 @@
 # made on a fresh copy, whose untouched nets keep their wires
 set eco_by_difference 1
 
-# the detailed route of the repaired copy, starting from the untouched nets' wires, came down from 3,092 to 782
-# violations in five rounds and then stayed at 782 for sixty (top-eco-9a: 99 hold buffers, 141 resized cells, 310
-# nets routed again). Shorts and end-of-line spacing around the new buffers on the vertex queues' return data
-# were the most of them. Every signal net was then routed again, as in the route stage, which converged
-# (top-eco-11b: 433 violations after eight rounds). But on the present machine a full detailed route of the top
-# took 16, 17, 14 and 9 minutes for its first four rounds at THREADS=12 (top-route-12), and a full reroute would
-# leave no time for the checks in a session. The eco now routes again only the nets that the repair touched, and
-# the markers left go to the marker rounds below, which take the wires off every net within marker_reach of
-# each marker: the stall of top-eco-9a was of that kind, new buffers boxed in by their neighbours' wires
-# The route stage's router stops after 20 rounds (flow/vru/route.tcl), and the markers that it leaves are
-# cleared here with the eco's own
-set eco_reroute_all 0
+# the detailed route of the repaired copy, starting from the untouched nets' wires, stalls. It came down from
+# 3,092 to 782 violations in five rounds and then stayed at 782 for sixty (top-eco-9a), and from 16,052 to 7,294
+# in ten rounds (top-eco-13b), most of them shorts and end-of-line keep-outs around the new and resized cells.
+# Every signal net routed again, as in the route stage, converged (top-eco-11b: 433 violations after eight
+# rounds), and the route stage's 21 rounds take 63 minutes at 14 threads on the present machine
+# (top-route-13), so the eco routes every signal net again. The markers left go to the marker rounds below
+set eco_reroute_all 1
 
 # the constraints are read again once the extracted parasitics are in (flow/eco.tcl)
 set eco_constraints_again 1
@@ -41,13 +36,13 @@ set eco_slew_margin 10
 # gates clock their registers at about 440 ps and the slices' registers start at about 434 ps. Paths from those
 # free registers into such a branch lost 120 to 145 ps of the cycle (setup -89.0 ps before the repair,
 # top-route-13). A tree buffer whose output slews over 50 ps now takes the strongest buffer
-# (flow/eco_difference.tcl), and the early step of the balance then puts buffers ahead of each branch, gate or
+# (the drivers step), and the early step of the balance then puts buffers ahead of each branch, gate or
 # slice clock pin whose earliest register arrives before clock_balance_low, as many as keep its latest at or
 # before clock_balance_high. The late side is left alone: moving leaf buffers of late branches up their chains
 # on top-route-11 put 25 leaf buffers of the return buffer's registers 40 to 88 ps earlier and 26 more shift
 # paths under 0 ps of hold (worst -47.9 ps). The
 # window is the 100 ps spread that flat timing allows, ending about where the faster register tree will end
-set clock_balance_steps {early}
+set clock_balance_steps {drivers early}
 set clock_balance_slew 50
 set clock_balance_driver_cell BUFx24_ASAP7_75t_L
 set clock_balance_low 445
@@ -59,11 +54,10 @@ set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75
 # the slices' registers arrive this long after their clock pins at SS (slice-route-6's view)
 set clock_balance_block_offsets {vru_slice {227.9 291.6}}
 
-# the route stage's detailed router was at 5 violations after 22 rounds, 3 after 32 and none after 45, and its
-# rounds that searched the stubborn tiles took 2 to 12 minutes in the end (top-route-11). The eco's router stops after 15
-# rounds, since top-eco-9a's incremental route came down in five and then stood, and the markers left are routed
-# again with their neighbours' nets, in up to four rounds of ten (flow/eco_tail.tcl)
-set route_iterations 15
+# the route stage's detailed router was at 17 violations after 20 rounds (top-route-13), and the eco's full
+# reroute stops after as many. The markers left are routed again with their neighbours' nets, in up to four
+# rounds of ten (flow/eco_tail.tcl)
+set route_iterations 20
 set marker_rounds 4
 set marker_reach 2.0
 set marker_iterations 10
