@@ -714,3 +714,189 @@ that. The same gap is the 118.9 ps spread of ``top-route-11``'s flat timing.
 A tree with fewer delay buffers ahead of the register tree, set from the
 routed arrivals rather than the placement estimate, would take most of it
 away, at the cost of another route of the top.
+
+A third build
+-------------
+
+The next session again had an empty build folder, on a faster machine, and
+built both levels from the committed files.
+
+The slice repeated ``slice-route-6`` exactly: SIGNOFF PASS (28 checks, setup
++16.8 ps, hold +5.1 ps), the routed-level check passes with a skew of 50.3 ps
+at FF, the scan shift passes on the four chains of 1,168 flops, and the
+hand-off check annotates 33,711 of 33,768 nets. Its stages took 63 minutes
+(route 2,602 s, eco 797 s).
+
+``top-route-13``: as ``top-route-12`` at 14 threads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built with placement at ``THREADS=8`` and the rest at
+``THREADS=14``, since the slice no longer needed cores by then. ``make
+signoff`` now builds the top at 14 (``TOP_THREADS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps), SS and FF in one session
+   * - clock tree, after repair
+     - -11.4 / -25.9
+     - -8.1 (141 endpoints)
+   * - global route, before repair
+     - -44.3 / -1,639.4
+     - -23.0
+   * - global route, after repair
+     - -41.2 / -1,531.6
+     - -11.3 (245 endpoints)
+
+Global routing had no overflow (M3 45.5%). The detailed router went from
+40,079 violations to 11,013, 10,482, 2,187, 1,324, 996, 677, 641, 572, 483,
+268, 217, 141, 79, 40, 25, 17, 18, 17, 17 and 17 in its 21 rounds, and the
+stage took 83 minutes (24.3 GB).
+
+.. code-block:: text
+
+   router markers 17
+   route 4963.44 s 24324268 kB
+
+The register files' clock load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the extracted parasitics of ``top-route-13`` the eco read setup -89.0 ps
+(363 endpoints), hold -16.5 ps and 85 slew misses before its repairs. The
+clock paths of the worst endpoints, with the tree expanded, showed where the
+register tree loses its time. The tree stage hangs the 16 clock buffers of
+the return buffer's register files on the nets that arrive within its
+advance of their nearest flop's leaf, and all 16 chose the same level-2 net
+of the register tree. With 18 loads that net carries 51.5 fF and slews at
+65.9 ps, so each of the two level-3 buffers behind it takes 85.7 ps, against
+32 to 36 ps for the other level-3 buffers.
+
+.. code-block:: text
+
+   u_spine.g_reader[0].u_reader.read_size[1], launch clock at SS, extracted
+       fanout  cap   slew  delay   time
+     2   16.1   27.5   36.3  332.2 ^ clkbuf_1_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+    18   51.5   65.9   52.4  384.5 ^ clkbuf_2_3_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     2   10.0   24.8   85.7  470.2 ^ clkbuf_3_7_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     8   22.7   35.3   39.2  509.5 ^ clkbuf_4_14_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     4    5.0   17.2   44.0  553.5 ^ clkbuf_leaf_94_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+This is the 91.6 ps level of ``top-eco-12a``. Its cause is the load of the
+register files' clock buffers, not the length of the wire. 234 registers of
+the register tree arrive after 540 ps at SS; which of them lie below that
+net was not counted. The worst
+endpoint itself is a different case. ``u_drain.conn_data[119]`` is
+launched at 490.7 ps from another quarter of the register tree and captured
+at 415.3 ps (early, with the derate) below the drain's output gate, through
+958 ps of logic.
+
+The first eco on this route (``top-eco-13a``) put four buffers ahead of
+register-file clock buffers, one ahead of a register-tree branch and one
+ahead of the whole gated tree (``clkbuf_0_clk``), all of which arrived before
+460 ps, and repaired to an estimate of -7.9 ps setup and -10.1 ps hold with
+102 hold buffers. It was stopped in its route of the touched nets, and the
+eco now first gives the strongest buffer (``BUFx24_ASAP7_75t_L``) to every
+tree buffer whose output slews over 50 ps at SS, then pads the branches that
+arrive before 445 ps up to 545 ps (``flow/vru/eco.tcl``).
+
+``top-eco-13b``: stronger tree drivers and early pads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   extracted worst slack: setup -89.0 ps, hold -16.5 ps, slew misses 85
+   clock balance: clkbuf_2_3_0_clk_regs from BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L, output slew 65.9 ps, now 39.1 ps
+   clock balance: clkbuf_4_4_0_clk_regs from BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L, output slew 61.7 ps, now 31.6 ps
+   clock balance: clkbuf_leaf_0_clk from BUFx8_ASAP7_75t_L to BUFx24_ASAP7_75t_L, output slew 81.2 ps, now 41.7 ps
+   clock balance: clkbuf_leaf_3_clk from BUFx8_ASAP7_75t_L to BUFx24_ASAP7_75t_L, output slew 54.3 ps, now 28.5 ps
+   clock balance: clk after, 446.4 to 555.0 ps without the changed nets' wires; 0 gates changed, 0 inputs moved, 4 buffers put in
+   [INFO RSZ-0051] Resized 1148 instances: 303 up, 0 up match, 0 down, 845 VT
+   [INFO RSZ-0032] Inserted 62 hold buffers.
+   after the repairs on this copy: setup -5.3 ps, hold -11.2 ps, slew misses 0 (changed nets estimated)
+   repair by difference: 90 cells added, 1459 changed, 0 removed (182221 filler cells out), 49375 nets compared, 1099 nets to route again (1009 had wires)
+
+The drivers did not move the worst endpoint, whose launch is not below the
+slow net, and the repair's first figure was -89.0 ps again. The repair ended
+at -5.3 ps on an enable of the command queue's clock gates, against -7.9 ps
+in ``top-eco-13a``, and took 62 hold buffers in place of 102. The balance
+reads late arrivals with the derate, so the drain's output gate, captured at
+415.3 ps early, reads about 459 ps late and was not padded.
+
+The detailed route of the touched nets stopped twice before its first round
+on a pin without an access point (DRT-1231, two row-code registers of
+``g_slots[3]``), and each time the blocked cell's nets lost their wires and the
+route began again.
+
+The route of the touched nets then did not converge. It went from 16,052
+violations after its first round to 8,243, 7,984, 7,468, 7,392, 7,358,
+7,343, 7,332, 7,325 and 7,294, most of them shorts and end-of-line keep-outs
+on M2 to M5, and it was stopped after ten rounds.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   1007     67    910     11    641     23    382      0    149      0     49
+   eolKeepOut           0   1377      0    573      0    593      0    186      0     63      0      6
+
+The incremental route of ``top-eco-9a`` stalled in the same way (782
+markers), while the full reroute of ``top-eco-11b`` came down to 433 in
+eight rounds. On this machine the route stage's 21 rounds took 63 minutes at
+14 threads, so the eco again routes every signal net (``eco_reroute_all``).
+
+``top-route-14``: the stronger drivers in the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same drivers step was then tried in the tree stage, so that every repair
+after it sees the faster register tree. On ``top-route-13``'s tree the
+placement estimate already shows the four slow nets that the eco found on the
+extracted parasitics:
+
+.. code-block:: text
+
+   SLEW clkbuf_2_3_0_clk_regs        out slew 58.8 arrival 390.9
+   SLEW clkbuf_4_4_0_clk_regs        out slew 50.6 arrival 459.4
+   SLEW clkbuf_leaf_0_clk            out slew 80.2 arrival 242.8
+   SLEW clkbuf_leaf_3_clk            out slew 53.5 arrival 229.7
+
+Run ahead of the tree stage's repairs (``top-cts-14a``), the step changed
+three drivers but not ``clkbuf_2_3_0_clk_regs``, whose slew then read under
+50 ps; the cause was not found. Run at the end of the stage, after the
+repairs, it changed all four, and the route stage was judged at global route
+and stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``top-route-13`` setup WNS / TNS at SS (ps)
+     - ``top-route-14`` setup WNS / TNS at SS (ps)
+     - ``top-route-13`` hold WNS at FF (ps)
+     - ``top-route-14`` hold WNS at FF (ps)
+   * - clock tree, after repair
+     - -11.4 / -25.9
+     - -15.0 / -40.9
+     - -8.1 (141 endpoints)
+     - -6.8 (118 endpoints)
+   * - global route, before repair
+     - -44.3 / -1,639.4
+     - -60.9 / -3,031.0
+     - -23.0
+     - -31.9 (581 endpoints)
+   * - global route, after repair
+     - -41.2 / -1,531.6
+     - -39.4 / -1,557.7
+     - -11.3 (245 endpoints)
+     - -33.4 (515 endpoints)
+
+Setup gained 1.8 ps, but hold at the return buffer's beat registers fell to
+-33.4 ps. Their ``l2_rdata`` inputs are held from hold repair, so that no
+hold buffer goes into the register files' pin channels, and the input delays
+count from the port registers' mean arrival, which the faster quarter of the
+register tree took earlier. The change was not kept in the tree stage.
+
+The eco's full reroute has not been run on this route. The worst endpoint
+before the repair, ``u_drain.conn_data[119]``, is not changed by the drivers. Its 958 ps of
+logic from a slot row's read pointer, captured below the drain's output gate,
+is open.

@@ -511,6 +511,46 @@ an estimate.
      - not known
      - 59,869
      - A new machine
+   * - ``top-route-13``
+     - top, as ``top-route-12`` at 14 threads
+     - detailed route (placement at ``THREADS=8``, tree and route at ``THREADS=14``)
+     - -41.2 (global route)
+     - -1,531.6
+     - -11.3 (both corners in one session)
+     - 0
+     - 17 after 21 rounds
+     - 59,869
+     - A third build
+   * - ``top-eco-13a``
+     - top, eco by difference on ``top-route-13``, early clock branches padded
+     - route of the touched nets, stopped (``THREADS=14``)
+     - -7.9 (repair estimate; -89.0 before)
+     -
+     - -10.1 (repair estimate)
+     - 0
+     - not routed
+     - 59,869
+     - A third build
+   * - ``top-eco-13b``
+     - top, as ``top-eco-13a`` with stronger drivers on slow tree nets
+     - route of the touched nets, stopped after ten rounds (``THREADS=14``)
+     - -5.3 (repair estimate; -89.0 before)
+     -
+     - -11.2 (repair estimate)
+     - 0
+     - 7,294 after ten rounds
+     - 59,869
+     - A third build
+   * - ``top-route-14``
+     - top, as ``top-route-13`` with the stronger tree drivers in the tree stage
+     - global route, stopped (``THREADS=14``)
+     - -39.4 (global route)
+     - -1,557.7
+     - -33.4 (both corners in one session)
+     - 0
+     - not routed
+     - 59,869
+     - A third build
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).

@@ -16,18 +16,22 @@ return buffer, and the spine's buffers sized to its scan budget (the revision
 of the specification and its design review). The slice with boundary
 registers is routed to GDS (`slice-route-6`, 115.668 x 89.64 um) and passes
 the sign-off command (SIGNOFF PASS, 28 checks, setup +16.8 ps, hold +5.1 ps,
-recorded in `runs/signoff.csv`). The top on that slice (309.496 x 193.44 um,
-1.60 to 1, spine 76 um, spine chains of 1,902 to 1,940 flops) is routed with
-no violation after 45 rounds of the detailed router (`top-route-11`), but its
-eco is not finished: the first attempt put 775 hold buffers into the return
-buffer's pin channels and was stopped with 2,057 router violations
-(`top-eco-11a`), and the second, with 68 hold buffers, was still routing when
-this was written (`top-eco-11b`). The top has not been through the sign-off
-command on this design, and flat timing has run only on the route stage's
-database, before the eco (setup -94.2 ps at SS, every boundary path with room
-on both sides). The rebudget of the slice ports, which needs the closed unit,
-has not been made. The picture above is that route stage's database (run
-record Registered boundary). The unit retires a batch in
+recorded in `runs/signoff.csv`, repeated on the latest build). The top on
+that slice (309.496 x 193.44 um, 1.60 to 1, spine 76 um, spine chains of
+1,902 to 1,940 flops) is routed to 17 router markers after 21 rounds
+(`top-route-13`), but its eco is not finished. On the extracted parasitics
+setup misses by 89.0 ps at SS before the repair and by 5.3 ps on the repair's
+estimate, and the route of the touched nets stalled at 7,294 violations
+(`top-eco-13b`). The eco now routes every net again, which has not been
+run on this route yet. The same driver change made in the tree stage was
+judged at global route and not kept, since hold at the beat registers'
+`l2_rdata` inputs fell from -11.3 to -33.4 ps (`top-route-14`). The top has not been
+through the sign-off command on this design, and flat timing has run only on
+the route stage's database of `top-route-11`, before the eco (setup -94.2 ps
+at SS, every boundary path with room on both sides). The rebudget of the
+slice ports, which needs the closed unit, has not been made. The picture
+above is the route stage's database of `top-route-11` (run record
+Registered boundary). The unit retires a batch in
 36.00 cycles on each slice, within the 40 that the requirements give at four
 hash banks, because 32 would need more spine storage than four chains hold.
 Each miss stands in `signoff/pending` with its figure. The specification and
@@ -46,7 +50,7 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top routed but not repaired, -94.2 ps setup at SS (flat timing before the eco) | `slice-route-6`, `top-route-11` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top routed but not repaired, -89.0 ps setup at SS before the eco, -5.3 ps on the repair's estimate, -94.2 ps in flat timing of an earlier route | `slice-route-6`, `top-route-13`, `top-eco-13b`, `top-route-11` |
 | slice batch time, strip-ordered list | at most 32 cycles alone; 40 in the unit at 4 banks | 24.00 cycles (slice bench); 36.00 on every slice in the unit | slice bench `workload`; unit bench `workload` (`fn-top`) |
 | unit rate | about 12 indices a cycle at 32 cycles a batch | 10.67 | unit bench `workload` (`fn-top`) |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8, first design) | `slice-synth-hb4`, `slice-synth-hb8` |
