@@ -97,6 +97,16 @@ them at both levels. The first attempt of ``slice-trial-6`` moved them onto
 the pins themselves, which packed about 330 registers into a band 4 um wide
 along the pin edge, and global routing stopped there with congestion.
 
+At the top the registers and buffers on the unit's own ports are drawn to
+within 20 um instead (``boundary_port_reach``), and the placement stage gives
+each of those cells two sites of room on either side while it legalises
+(``boundary_padding``). At 7 um the 512 beat registers of the return buffer,
+their port buffers and the hold buffers of later stages filled the north
+ends of the register files' two pin channels to 98 to 100% of their rows, and
+every detailed route left its last markers there (Run records, The beat
+registers' channels). The floorplan check holds the slice pins' registers to
+20 um at the top and does not measure the unit's own ports.
+
 Keep-out
 --------
 

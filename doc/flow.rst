@@ -128,12 +128,14 @@ level sets wider repair margins (``eco_setup_margin`` 20 ps,
 ``top-route-11``, against 229 below 0 ps, and put 775 of its 856 hold buffers
 on the scan paths between the return buffer's beat registers, whose reroute
 was still at 2,057 violations after eleven rounds (``top-eco-11a``). The eco's
-detailed router stops after ``route_iterations`` rounds (20 at the top), and
-the markers left are routed again in up to ``marker_rounds`` rounds (four of
+detailed router stops after ``route_iterations`` rounds (64 at the top), and
+the markers left are routed again in up to ``marker_rounds`` rounds (two of
 ten at the top)
 (``flow/eco_tail.tcl``): the wires of each marker's nets and of the nets of
-every cell within ``marker_reach`` (2 um) of it are taken off, and the
-router runs again for ``marker_iterations`` rounds. The report's lines are
+every cell within ``marker_reach`` (0.5 um at the top) of it are taken off,
+and the router runs again for ``marker_iterations`` rounds. With a reach of
+2 um the first round on 20 markers took 1,519 nets off and stood at 536
+violations after nine rounds (``top-eco-13c``). The report's lines are
 parsed one by one, and a line that the parser does not know stops the stage.
 
 A level may set ``eco_threshold_only``, which makes threshold swaps alone on
@@ -148,9 +150,11 @@ round that finds nothing to repair writes the database unchanged.
 
 The top's route stage stops its detailed router after 20 rounds
 (``flow/vru/route.tcl``), and the markers that it leaves are cleared by the
-eco's route and marker rounds. In ``top-route-11`` the router was at 20
+eco, which routes every net again. In ``top-route-11`` the router was at 20
 violations after 20 rounds and took 25 more to reach none, most of them on
-five markers among the beat registers.
+five markers among the beat registers. Since the cells at the top's ports
+are drawn to 20 um with room between them, the route stage reaches none in
+eight rounds and the eco's route in nine (``top-route-15``, ``top-eco-15a``).
 
 ``flow/clock_balance.tcl`` balances the ``clk`` arrivals across both levels
 on a routed tree, ahead of the repairs. The step reads late arrivals at SS

@@ -9,6 +9,12 @@ set boundary_fanout 4
 set boundary_gap 1.0
 set boundary_reach 7.0
 
+# a level may give its own ports a reach of their own (boundary_port_reach) and ask for room round the cells drawn
+# to them (boundary_padding, in sites on each side, flow/place.tcl)
+if {![info exists boundary_port_reach]} {
+  set boundary_port_reach $boundary_reach
+}
+
 proc boundary_register {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isSequential] || [string match {DFF*} [$master getName]] || [string match {SDF*} [$master getName]]}]
@@ -77,10 +83,10 @@ proc boundary_target {pin outside} {
   return [list $x $y]
 }
 
-proc boundary_move {cells target} {
+proc boundary_move {cells target reach_um} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set reach [ord::microns_to_dbu $::boundary_reach]
+  set reach [ord::microns_to_dbu $reach_um]
   lassign $target x y
   foreach inst $cells {
     if {[$inst isFixed]} continue
@@ -103,6 +109,7 @@ proc boundary_move {cells target} {
 set block [ord::get_db_block]
 set boundary_moved 0
 set boundary_nets 0
+set boundary_port_cells {}
 
 # the slice's own ports
 set skipped [concat $clock_ports $test_ports $scan_in_ports $scan_out_ports]
@@ -113,7 +120,10 @@ foreach port [$block getBTerms] {
   if {$net eq "NULL"} continue
   set cells [boundary_cells $net NULL]
   if {![llength $cells] || [llength $cells] > 2 * $boundary_fanout} continue
-  boundary_move $cells [boundary_target [$port getBBox] {}]
+  boundary_move $cells [boundary_target [$port getBBox] {}] $boundary_port_reach
+  foreach inst $cells {
+    lappend boundary_port_cells [$inst getName]
+  }
   incr boundary_moved [llength $cells]
   incr boundary_nets
 }
@@ -130,9 +140,10 @@ foreach slice [$block getInsts] {
     if {$net eq "NULL"} continue
     set cells [boundary_cells $net $slice]
     if {![llength $cells] || [llength $cells] > 2 * $boundary_fanout} continue
-    boundary_move $cells [boundary_target [$iterm getBBox] $outside]
+    boundary_move $cells [boundary_target [$iterm getBBox] $outside] $boundary_reach
     incr boundary_moved [llength $cells]
     incr boundary_nets
   }
 }
-puts "boundary registers drawn to within $boundary_reach um of their pins: $boundary_moved cells on $boundary_nets nets"
+puts "boundary registers drawn toward their pins: $boundary_moved cells on $boundary_nets nets, to within\
+  $boundary_port_reach um of a port and $boundary_reach um of a slice pin"

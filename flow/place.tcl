@@ -223,6 +223,31 @@ foreach port $test_ports {
 }
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
 
+# room round the cells at this level's ports
+if {[info exists boundary_padding]} {
+  set padded {}
+  foreach name $boundary_port_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set padded $name $inst
+    }
+  }
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        dict set padded [$inst getName] $inst
+      }
+    }
+  }
+  dict for {name inst} $padded {
+    dpl::set_padding_inst $inst $boundary_padding $boundary_padding
+  }
+  puts "placement padding of $boundary_padding sites each side on [dict size $padded] cells at the ports"
+}
+
 # detailed placement
 detailed_placement
 optimize_mirroring

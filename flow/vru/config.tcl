@@ -70,6 +70,16 @@ set channel_band 5.4
 # raises to 0.64 (GPL-0302) and, with timing-driven repair, to about 0.67
 set place_density 0.62
 
+# the return buffer's 512 beat registers, drawn to within 7 um of the l2_rdata pins with their port buffers and
+# the hold buffers that followed, filled the north ends of the register files' two pin channels to 98 to 100% of
+# their rows, with up to 1,209 pins in a 5.4 um square. Every detailed route of this floorplan left its last
+# markers there (17 after 21 rounds in top-route-13, 20 after 20 in top-eco-13c). Drawn to within 14 um with a
+# site of room on each side, they still stood at 40 to 50 to a 5.4 um square. Drawn to within 20 um with two
+# sites each side, they spread from 21 um below the north edge, against 13 um, and the route stage and the eco's
+# route left no marker (top-route-15, top-eco-15a)
+set boundary_port_reach 20.0
+set boundary_padding 2
+
 # shift paths stay inside one gated branch where they can (flow/place.tcl)
 set scan_group_by_clock 1
 

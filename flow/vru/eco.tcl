@@ -54,12 +54,14 @@ set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75
 # the slices' registers arrive this long after their clock pins at SS (slice-route-6's view)
 set clock_balance_block_offsets {vru_slice {227.9 291.6}}
 
-# the route stage's detailed router was at 17 violations after 20 rounds (top-route-13), and the eco's full
-# reroute stops after as many. The markers left are routed again with their neighbours' nets, in up to four
-# rounds of ten (flow/eco_tail.tcl)
-set route_iterations 20
-set marker_rounds 4
-set marker_reach 2.0
+# the eco's full reroute stood at 20 violations after 20 rounds (48, 28, 25 and 20 over the last four,
+# top-eco-13c), and top-route-11 took 45 rounds to reach none, so the router gets up to 64. A marker round
+# that took the wires off every net within 2 um of those 20 markers routed 1,519 nets again and was still at 536
+# violations after nine rounds, so the markers left after 64 rounds take only their own nets and the nets of
+# cells within 0.5 um (flow/eco_tail.tcl)
+set route_iterations 64
+set marker_rounds 2
+set marker_reach 0.5
 set marker_iterations 10
 
 # a second round on the first round's routed result swaps thresholds alone, which keeps every wire, so that a

@@ -4,8 +4,7 @@
 set allow_congestion 1
 set congestion_iterations 20
 
-# the detailed router stops after 20 rounds, and the markers that it leaves are cleared by the eco's marker
-# rounds, which take the wires off every net around each marker (flow/vru/eco.tcl): top-route-11 was at 20
-# violations after 20 rounds and took 25 more to reach none, the most of them spent on five markers among the
-# beat registers
+# the detailed router stops after 20 rounds, and the eco, which routes every net again, clears the markers
+# that it leaves (flow/vru/eco.tcl): top-route-11 was at 20 violations after 20 rounds and took 25 more to
+# reach none, the most of them spent on five markers among the beat registers
 set route_iterations 20
