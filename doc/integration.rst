@@ -76,10 +76,11 @@ arrival is expected as follows.
      - estimate, scaled from SS by the kit's buffer delays
 
 The SS figure is the tree's budget and the TT and FF figures are estimates.
-The routed unit (``top-eco-9f`` with ``slice-route-5``, flat timing) gives
-503.7, 376.6 and 306.8 ps at the port registers, 41.3, 31.4 and 28.2 ps
-earlier than the table. That miss is open (Run records, Top routing),
-and the table stands as the requirement until the tree is balanced to it.
+The latest routed unit (``top-eco-15a`` with ``slice-route-6``, flat timing)
+gives 469.5, 348.7 and 282.2 ps at the port registers, 75.5, 59.3 and
+52.8 ps earlier than the table. That unit is not closed (Run records, The
+beat registers' channels), and the table stands until the closed unit's
+arrivals replace it.
 
 The budgets hold as written where the neighbours are clocked at that mean
 arrival. A neighbour whose clock latency differs from it by an amount D moves

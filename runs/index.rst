@@ -551,6 +551,36 @@ an estimate.
      - not routed
      - 59,869
      - A third build
+   * - ``top-eco-13c``
+     - top, as ``top-eco-13b`` with every signal net routed again
+     - first marker round, stopped (``THREADS=14``)
+     - -5.3 (repair estimate; -89.0 before)
+     -
+     - -11.2 (repair estimate)
+     - 0
+     - 20 after 20 rounds; 536 in the marker round
+     - 59,869
+     - The beat registers' channels
+   * - ``top-route-15``
+     - top, port cells drawn to 20 um with two sites of padding
+     - detailed route (placement at ``THREADS=8``, tree and route at ``THREADS=14``)
+     - -64.5 (global route)
+     - -1,482.1
+     - -37.9 (both corners in one session)
+     - 0
+     - 0 after 8 rounds
+     - 59,869
+     - The beat registers' channels
+   * - ``top-eco-15a``
+     - top, eco by difference on ``top-route-15``, every signal net routed again, threshold swaps in a second round
+     - sign-off, all checks but slack and clocks pass (``THREADS=14``)
+     - -15.7 (sign-off; -116.1 before the eco)
+     - -15.7
+     - -9.3 (sign-off, FF)
+     - 0
+     - 0 after 9 rounds
+     - 59,869
+     - The beat registers' channels
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).

@@ -1,26 +1,26 @@
 name,figure,value
-vru,bench_cycles,1810
-vru,bench_slice_batch_cycles,28
-vru,bench_slice_ne_batch_cycles,28
-vru,bench_slice_nw_batch_cycles,28
-vru,bench_slice_se_batch_cycles,28
-vru,bench_slice_sw_batch_cycles,28
-vru,bench_unit_indices_per_cycle,13.71
-vru,bench_workload_end_ns,1740
-vru,bench_workload_start_ns,221
-vru,cell_area_um2,9761.91
-vru,core_area_um2,58417
-vru,die_area_um2,59554.4
-vru,excepted_endpoints,4948
+vru,bench_cycles,2312
+vru,bench_slice_batch_cycles,36
+vru,bench_slice_ne_batch_cycles,36
+vru,bench_slice_nw_batch_cycles,36
+vru,bench_slice_se_batch_cycles,36
+vru,bench_slice_sw_batch_cycles,36
+vru,bench_unit_indices_per_cycle,10.67
+vru,bench_workload_end_ns,2210
+vru,bench_workload_start_ns,257
+vru,cell_area_um2,6889.59
+vru,core_area_um2,58746.1
+vru,die_area_um2,59868.9
+vru,excepted_endpoints,3988
 vru,exceptions,15
-vru,hold_slack_ns,0.002492
+vru,hold_slack_ns,-0.009291
 vru,max_delays_ns,14
 vru,period_ns,1
-vru,power_mw,289.392
-vru,setup_slack_ns,0.012151
-vru,synth_cells,45660
-vru,timed_endpoints,58786
-vru,wire_length_um,601927
+vru,power_mw,294.241
+vru,setup_slack_ns,-0.015668
+vru,synth_cells,43677
+vru,timed_endpoints,34402
+vru,wire_length_um,490366
 vru_slice,bench_allnew_batch_cycles,28.67
 vru_slice,bench_batch_cycles,24
 vru_slice,bench_code_latency_cycles,7
