@@ -82,7 +82,10 @@ its sinks, so a tree buffer more than ``clock_buffer_reach`` (10 um) from the
 middle of its sinks is moved there, the deepest first. The return buffer's
 register files are fed from the highest tree net that arrives at most
 ``macro_clock_advance`` (100 ps at SS) ahead of the leaf's input, which meets
-their 50 ps of write hold without buffers. The route stage repairs on
+their 50 ps of write hold without buffers. Buffers that share a net then hang
+on one driver of their own (``macro_clock_driver_cell``, a BUFx24 at the top)
+placed at their centre, since all 16 took one level-2 net of the register
+tree and slowed it (``top-route-16``). The route stage repairs on
 global-route wires, routes, checks antennas and fills. Where a level names
 ``hold_cells`` (the top names the kit's ``HB*xp67`` hold buffers, which the
 fractional-drive pattern bars elsewhere), the tree and route stages free those

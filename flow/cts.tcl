@@ -210,6 +210,45 @@ dict for {name terms} $macro_clocks {
     incr index
   }
 }
+
+# a driver of their own for the register files' clock buffers
+# all 16 of the top's buffers took the same level-2 net of the register tree, whose 18 loads slowed the level-3
+# buffers beside them (85.7 ps, top-route-13) and, on the global routes, the file buffers themselves (97.5 ps
+# at FF, top-route-15). With macro_clock_driver_cell set, the buffers that share a net hang on one driver
+# placed among them
+if {[info exists macro_clock_driver_cell]} {
+  set groups [dict create]
+  for {set number 0} {$number < $index} {incr number} {
+    set buffer [$block findInst macro_clock_buffer_$number]
+    dict lappend groups [[[$buffer findITerm A] getNet] getName] $buffer
+  }
+  set driver_master [[ord::get_db] findMaster $macro_clock_driver_cell]
+  set drivers 0
+  dict for {feed_name buffers} $groups {
+    if {[llength $buffers] < 2} continue
+    set sum_x 0
+    set sum_y 0
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set driver [odb::dbInst_create $block $driver_master macro_clock_driver_$drivers]
+    set net [odb::dbNet_create $block macro_clock_drive_$drivers]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect [$block findNet $feed_name]
+    [$driver findITerm Y] connect $net
+    foreach buffer $buffers {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    $driver setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+    $driver setPlacementStatus PLACED
+    puts "register file clock buffers on $feed_name: [llength $buffers], now behind [$driver getName]"
+    incr drivers
+  }
+}
 global_connect
 detailed_placement
 

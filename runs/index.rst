@@ -581,6 +581,16 @@ an estimate.
      - 0 after 9 rounds
      - 59,869
      - The beat registers' channels
+   * - ``top-route-16``
+     - top, as ``top-route-15`` with a driver for the register files' clock buffers
+     - global route, stopped (``THREADS=14``)
+     - -53.8 (global route)
+     - -1,409.4
+     - -19.9 (both corners in one session)
+     - 0
+     - not routed
+     - 59,869
+     - The beat registers' channels
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).

@@ -15,3 +15,6 @@ set clock_balance_pad_delay 25
 set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set clock_balance_reach 30
 set clock_gate_leaves 12
+
+# the register files' clock buffers behind a driver of their own (flow/cts.tcl)
+set macro_clock_driver_cell BUFx24_ASAP7_75t_L
