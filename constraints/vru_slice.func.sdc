@@ -2,6 +2,11 @@
 create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# the top's share of the tree ahead of the clock pin. Views and the routed check leave it out, since the
+# top's own tree gives the arrival at the pin and the slice's share is counted from the pin
+if {![info exists ::timing_view]} {
+  set_clock_latency -source 220 [get_clocks clk]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95

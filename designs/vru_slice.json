@@ -34,7 +34,8 @@
       "+test=reset_min +seed=4 +hash_banks=4",
       "+test=entries +hash_banks=4",
       "+test=groups +seed=6 +hash_banks=4",
-      "+test=reset_idle +seed=7 +hash_banks=4"
+      "+test=reset_idle +seed=7 +hash_banks=4",
+      "+test=release_order +hash_banks=4"
     ]
   },
   "spec": "doc/plan.rst",

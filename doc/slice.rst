@@ -43,10 +43,11 @@ Units
 Pipeline
 --------
 
-An index moves through seven stages. A lookup that meets no bank or key
-conflict has its code on ``sret_data`` seven cycles after the link transfer,
-at the pins, of the last position of its code beat, provided the slice holds
-an ``sret`` credit. The specification's limit is eight.
+An index moves through seven stages. A code beat that meets no bank conflict
+has its codes on ``sret_data`` seven cycles after the link transfer, at the
+pins, of its last position, provided the slice holds an ``sret`` credit. The
+limit, with both conflicts and its scope, is in the Interface document under
+Slot return.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +395,10 @@ Batch flow control
 
 Batches use the two halves in turn. A half is held from the cycle in which
 the first beat of its batch leaves the input register until the batch's last
-code beat and last vertex beat have been sent, and it is released in the
-cycle after the later of the two. The returns keep batch order, so halves are
-released in order.
+code beat and last vertex beat have been sent. Only the oldest held half is
+released, in the cycle after the later of the two. A younger batch without
+vertices can have sent its codes while the older batch still waits for its
+vertex beats, and its half is then released one cycle after the older half.
 
 The slice has no flow control of its own for batches. The spine sends the
 first beat of a batch only after it has received the last code beat and the

@@ -150,6 +150,7 @@ module vru_slice_tb;
   int group_offset = -1;
   int credit_usable [$];
   int last_link_beat = 0;
+  int beat_plan [$];
 
   // slot return receiver: a row is freed some cycles after its beat
   int sret_store = 20;
@@ -614,14 +615,17 @@ module vru_slice_tb;
     end
   endtask
 
-  // lanes of the next beat: the rest of an aligned group of four in the
-  // spine's pattern, or a random count in random runs
+  // lanes of the next beat: a planned count in directed runs, the rest of an
+  // aligned group of four in the spine's pattern, or a random count in
+  // random runs
   function automatic int beat_lanes(int b, int position);
     int lanes;
     int remaining;
     remaining = batch_length[b] - position;
     lanes = 4;
-    if (batch_group[b] >= 0) begin
+    if (beat_plan.size() > 0) begin
+      lanes = beat_plan.pop_front();
+    end else if (batch_group[b] >= 0) begin
       lanes = 4 - (batch_group[b] + position) % 4;
     end else if (chance(partial_percent)) begin
       lanes = random_range(1, 4);
@@ -1501,6 +1505,66 @@ module vru_slice_tb;
     end
   endtask
 
+  // A one-vertex batch, then a batch of one restart marker whose codes are
+  // complete before the first batch's vertex beat. A slice that releases the
+  // marker's half first swaps the age of the next two batches. The fourth
+  // batch then takes the entry of the third batch's last index while that
+  // index waits in the replay queue, and its own index of that entry gets
+  // two slots.
+  task automatic release_before_replay(logic [31:0] key, bit same_key);
+    int first;
+    int entries [8];
+    logic [31:0] twin;
+    first = generated;
+    entries = '{6, 28, 18, 14, 0, 8, 20, 30};
+    twin = key;
+    while (!same_key && twin == key) begin
+      twin = index_with_fold(fold(key));
+    end
+
+    // lanes of every beat of the four batches
+    beat_plan = '{1, 1, 1, 1, 2, 3, 3, 4, 2};
+
+    // no vertex beat until the marker's codes have left
+    vret_hold = 1'b1;
+    stage(index_with_fold(fold_of(hash_banks - 1, 2)));
+    commit();
+    stage(32'hFFFF_FFFF, 1'b1);
+    commit();
+
+    // every index on the key's bank, so the batch replays up to its last index
+    stage(index_with_fold(fold_of(bank_of(key), entries[0])));
+    stage(32'hFFFF_FFFF, 1'b1);
+    for (int k = 1; k < 8; k++) begin
+      stage(index_with_fold(fold_of(bank_of(key), entries[k])));
+    end
+    stage(key);
+    commit();
+
+    stage(index_with_fold(fold_of(bank_of(key), 2)));
+    for (int k = 0; k < 5; k++) begin
+      stage(twin);
+    end
+    commit();
+
+    while (sret_done[first + 1] < 0) begin
+      @(negedge clk);
+    end
+    vret_hold = 1'b0;
+    wait_idle(400);
+
+    // the fourth batch must reach the slice while the third still replays
+    if (link_cycle[first + 3][batch_length[first + 3] - 1] >= sret_done[first + 2]) begin
+      fail($sformatf("batch %0d was sent after batch %0d had its codes and met no replay", first + 3, first + 2));
+    end
+  endtask
+
+  task automatic run_release_order();
+    leave_reset();
+    release_before_replay(index_with_fold(fold_of(0, 4)), 1'b0);
+    release_before_replay(index_with_fold(fold_of(0, 4)), 1'b1);
+  endtask
+
   // resets with two batches held, one half sent, and beats and credits in
   // flight on the pins in most rounds
   task automatic run_reset_mid();
@@ -1760,6 +1824,7 @@ module vru_slice_tb;
       "entries": run_entries();
       "groups": run_groups();
       "reset_idle": run_reset_idle();
+      "release_order": run_release_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

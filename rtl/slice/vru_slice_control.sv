@@ -23,8 +23,10 @@ module vru_slice_control (
   assign start_half = link_half;
 
   // a batch is held from its first beat until both returns have sent it
+  // only the oldest half is released, since a younger batch without vertices would otherwise release first and
+  // leave oldest_half naming the wrong batch
   for (genvar h = 0; h < 2; h++) begin : g_half
-    assign release_half[h] = held[h] && codes_sent[h] && verts_sent[h];
+    assign release_half[h] = held[h] && codes_sent[h] && verts_sent[h] && oldest_half == 1'(h);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
