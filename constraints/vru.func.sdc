@@ -75,22 +75,23 @@ port_budget $clk_edge 450 scan_out*
 # register port
 port_budget $cfg_clk_edge 2000 reg_*
 
-# clk and cfg_clk are asynchronous. The register handshake holds address and data until the
-# acknowledge, and the request passes two synchroniser stages, so a bound of one clk period keeps
-# the data settled before the synchronised request is seen. Hold has no meaning across the crossing.
+# clk and cfg_clk are asynchronous. The request's fields leave cfg_clk registers that change only at
+# the edge that raises the request, and the read data stays in clk registers while the acknowledge
+# is high. The request and the acknowledge each pass two synchroniser stages before the far side
+# takes the fields or the data, so a bound of one clk period keeps them settled by then. Hold has no
+# meaning across the crossing.
 set_max_delay 1000 -from [get_clocks clk] -to [get_clocks cfg_clk] -ignore_clock_latency
 set_max_delay 1000 -from [get_clocks cfg_clk] -to [get_clocks clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# reg_write, reg_addr and reg_wdata are held from before the request until the acknowledge and are
-# sampled by clk registers once the synchronised request is seen. Their bound is the port budget on
-# cfg_clk (2000 ps) plus one clk period from the pin to the sampling register.
-set_max_delay 3000 -from [get_ports {reg_write reg_addr[*] reg_wdata[*]}] -to [get_clocks clk] -ignore_clock_latency
-
 # rst_n and cfg_rst_n are asserted asynchronously at the pins and sampled by each domain's reset
 # synchroniser. They count from their own clock's edge with no external delay, the bound of one clk
-# period keeps the pin wire short, and hold is not checked.
+# period keeps the pin wire short, and hold is not checked. rst_n also masks l2_arvalid through one
+# gate, since AXI4 wants ARVALID low throughout reset. The same bound covers that path and leaves it
+# 450 ps after the port's output budget. Hold does not apply to it either, because the register behind
+# the gate is 0 whenever rst_n rises and only the asynchronous fall passes. The top testbench checks
+# l2_arvalid at every rise of rst_n.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 1000 -from [get_ports {rst_n cfg_rst_n}] -ignore_clock_latency

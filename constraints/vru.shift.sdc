@@ -63,14 +63,15 @@ port_budget $clk_edge 450 conn_*
 port_budget $cfg_clk_edge 2000 reg_*
 
 # in test mode the reset pins drive the registers' resets directly, still asynchronously to the
-# shift clocks, so they are bounded by one shift period and hold is not checked
+# shift clocks, so they are bounded by one shift period and hold is not checked. The bound also
+# covers the gate by which rst_n masks l2_arvalid.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 10000 -from [get_ports {rst_n cfg_rst_n}] -ignore_clock_latency
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
-# the register port's crossings into clk (the request synchroniser and the held address, data and write
-# inputs) are timed here because the two clocks are one pair in shift. Every clk register takes its scan
+# the register port's crossings into clk (the request synchroniser and the request's registered fields)
+# are timed here because the two clocks are one pair in shift. Every clk register takes its scan
 # input while the chains shift, so nothing that cfg_clk launches into a D input is captured. Those paths
 # keep a bound of one shift period, and hold is not checked on them, as in the functional mode
 set crossing_data_pins {}

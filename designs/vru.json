@@ -48,7 +48,9 @@
       "+test=reset_cross",
       "+test=registers",
       "+test=random +seed=5",
-      "+test=scan_reset"
+      "+test=scan_reset",
+      "+test=arvalid_reset",
+      "+test=register_reset_drop"
     ]
   },
   "spec": "doc/plan.rst",

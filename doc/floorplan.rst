@@ -377,13 +377,10 @@ hold the controls at 0, as the sign-off does.
      - case analysis of the mode
    * - crossing between ``clk`` and ``cfg_clk``
      - 1,000 ps, no hold check (``func``)
-     - the handshake is synchronised and its data is held, so it must only settle within one ``clk`` period
-   * - ``reg_write``, ``reg_addr``, ``reg_wdata`` into ``clk``
-     - 3,000 ps, no hold check (``func``)
-     - the port budget of 2,000 ps and one ``clk`` period from the pin to the sampling register
+     - the handshake is synchronised and the request's fields and the read data are held in registers, so they must only settle within one ``clk`` period
    * - ``rst_n``, ``cfg_rst_n``
      - 1,000 ps (``func``), 10,000 ps (``shift``), no hold check
-     - asserted asynchronously and sampled by a reset synchroniser
+     - asserted asynchronously and sampled by a reset synchroniser, and ``rst_n`` also masks ``l2_arvalid`` through one gate
 
 Every minimum port delay is 0. In shift mode the two clocks run in phase and
 are timed as one synchronous pair, and the functional ports keep their

@@ -39,10 +39,13 @@ must be reset by the same signal and must drop every beat of a burst issued
 before the reset. A beat of such a burst that arrives after the reset would be
 taken as data of the next draw.
 
-The handshake outputs fall to 0 as soon as their reset pin is asserted and
-stay at 0 for two cycles after it is released. No port accepts a transfer
-while the logic behind it is in reset. What a reset of one domain alone does
-to a register request is given in the Interface document (Resets).
+``draw_ready``, ``l2_rready``, ``vtx_valid`` and ``conn_valid`` keep their
+values for the first two ``clk`` cycles of ``rst_n`` and are 0 from the
+third, and ``reg_ack`` does the same on ``cfg_clk`` with ``cfg_rst_n``
+(Interface, Resets). ``l2_arvalid`` is the exception and is 0 whenever
+``rst_n`` is low. No port accepts a transfer while the logic behind it is in
+reset. What a reset of one domain alone does to a register request is given
+in the Interface document (Resets).
 
 Port timing
 -----------

@@ -4,7 +4,8 @@ Interface
 Itaipu-VRU has five interfaces on two clocks. The L2 read port, the draw
 command port and the two southern output ports run on ``clk``. The register
 port runs on ``cfg_clk``. Every input is sampled at the rising edge of its
-clock and every output changes only after that edge.
+clock and every output changes only after that edge, except that
+``l2_arvalid`` also falls with ``rst_n`` (Resets).
 
 A transfer on a valid/ready port takes place in a cycle in which both valid
 and ready are high. Once valid is asserted, it stays asserted and the data
@@ -195,7 +196,9 @@ are ignored. Indices are little-endian and are zero-extended to 32 bits. With
 ``16'hFFFF`` or ``32'hFFFF_FFFF``) is a restart marker. A draw with a count of
 0 is accepted, reads nothing, sends nothing and counts as completed in
 ``DRAW_COUNT``. Draws count in the order in which they were accepted, so a
-draw of 0 indices is counted only after every earlier draw has completed.
+draw of 0 indices is counted only after every earlier draw has completed,
+and within 32 ``clk`` cycles of the later of its acceptance and the
+completion of the draw before it.
 
 Batches
 -------
@@ -335,8 +338,10 @@ drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``,
 and holds all four until ``reg_ack`` is high. The unit performs the access in
 the ``clk`` domain, then raises ``reg_ack`` with ``reg_rdata`` (0 after a
 write). The requester then lowers ``reg_req``, the unit lowers ``reg_ack``,
-and only then may the next request be raised. An access takes about four
-``cfg_clk`` cycles.
+and only then may the next request be raised. ``reg_ack`` rises three
+``cfg_clk`` cycles after the edge that first samples ``reg_req`` high and
+falls three cycles after the edge that first samples it low, or four when a
+synchroniser resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -419,9 +424,11 @@ length. Asserting both together, or in either order, is allowed.
 
 The pins are sampled by reset synchronisers, so the logic is in reset from
 the third ``clk`` cycle after ``rst_n`` falls until the second ``clk`` cycle
-after it rises. Over that span ``draw_ready``, ``l2_arvalid``, ``l2_rready``,
-``vtx_valid`` and ``conn_valid`` are 0, and in the first two cycles after the
-fall they keep their values of before. ``rst_n`` is also the L2 interface's reset, so the L2
+after it rises. Over that span ``draw_ready``, ``l2_rready``, ``vtx_valid``
+and ``conn_valid`` are 0, and in the first two cycles after the fall they
+keep their values of before. ``rst_n`` is also the L2 interface's reset, so
+``l2_arvalid`` is 0 whenever ``rst_n`` is low, as AXI4 requires of a master
+(ARM IHI 0022, A3.1.2), and stays 0 until the logic has left reset. The L2
 must drop every burst that is outstanding when ``rst_n`` falls. A register
 request that is outstanding during ``rst_n`` alone is still completed. Where
 the ``clk`` domain had already performed the access when its reset began, the
@@ -430,10 +437,15 @@ again, so the reset undoes a write taken this way. Otherwise the access is
 performed once the reset has ended.
 
 From the third ``cfg_clk`` cycle after ``cfg_rst_n`` falls until it has
-risen, ``reg_ack`` is 0 and a request is not taken. A
-request that is outstanding when ``cfg_rst_n`` falls is dropped; if its write
-had already reached the ``clk`` domain, the write has taken effect. The
-requester lowers ``reg_req`` during ``cfg_rst_n``.
+risen, ``reg_ack`` is 0 and a request is not taken. A request that is
+outstanding when ``cfg_rst_n`` falls is dropped. The unit keeps the request's
+fields from the edge that took it, so the ``clk`` domain either does not
+perform it or performs it as it was raised, and a write performed this way
+has taken effect. The requester lowers ``reg_req`` during ``cfg_rst_n`` and
+may then change the other pins.
+
+Where the two resets overlap, a request in flight is dropped, and its write
+may or may not have taken effect when both have ended.
 
 Slice ports
 -----------
@@ -455,7 +467,8 @@ The slice ``vru_slice`` has the parameter ``HASH_BANKS``, a power of two
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the spine's reset synchroniser
+     - synchronous reset, active low, from the spine's reset synchroniser,
+       held low for at least 16 cycles, as the spine gives it
    * - ``link_valid``, ``link_ready``
      - in, out
      - 1, 1
@@ -541,10 +554,14 @@ Slot return
 ``sret_data`` carries four slot codes a beat in position order, code k in bits
 8k+7 to 8k, and the last beat of a batch carries the remainder with the empty
 lanes 0. Batches follow in link order. The spine knows each batch's length, so
-the beat has no lane or end field. An index that meets no bank or key conflict
-has its code on ``sret_data`` within 8 cycles of the link transfer, at the
-pin, of the last position of its code beat, once every earlier position has
-its code, provided the slice holds an ``sret`` credit.
+the beat has no lane or end field. A bank conflict is two different indices
+on one bank in the same crossbar cycle, or an index that the guard against
+the older batch turns away (Slice, Crossbar and replay queue). A key conflict
+is two lanes with the same index in that cycle, which share one lookup. When
+no index of a code beat, and no index ahead of it in the slice, met a bank
+conflict, the beat's codes are on ``sret_data`` within 8 cycles of the link
+transfer, at the pin, of the last position of the beat, provided the slice
+holds an ``sret`` credit. Key conflicts do not change the bound.
 
 Vertex return
 ~~~~~~~~~~~~~

@@ -206,9 +206,10 @@ for every beat that its credits allow, so its buffer covers the credit loop.
        first entry, pool entry
      - shared vertex pool of six beats in the spine
 
-An index that meets no bank or key conflict has its code on ``sret_data``
-seven cycles after the link transfer of the last position of its code beat,
-against the limit of 8. The count starts at that position because a code beat
+A code beat that meets no bank conflict has its codes on ``sret_data``
+seven cycles after the link transfer of its last position, against the limit
+of 8 that the Interface document gives, with both conflicts and the scope of
+the bound, under Slot return. The count starts at that position because a code beat
 whose four positions come in two link beats waits for the second.
 
 The spine sends the first beat of a batch to a slice only once the slice has
@@ -271,8 +272,8 @@ so the slice holds two batches and starts the next batch while the last one
 finishes. The reference model estimates the same figures cycle by cycle, and
 the slice testbench measures them.
 
-An index that meets no bank or key conflict leaves the slice, as its slot code
-on ``sret_data``, within 8 cycles of its link transfer.
+A code beat that meets no bank conflict leaves the slice within 8 cycles of
+the link transfer of its last position (Interface, Slot return).
 
 Unit rate
 ~~~~~~~~~
@@ -383,10 +384,12 @@ nets are derated by 5% early and late, and the SRAMs by 10%.
 
 Only the register handshake crosses between the clocks. The request is
 synchronised into ``clk`` and the acknowledge into ``cfg_clk``, each by two
-stages behind ``vru_sync``. The address, write data and read data are held
-steady by the four-phase rule while the synchronised handshake settles, so
-they cross without a synchroniser. Their paths are bounded by a maximum delay
-of one ``clk`` period and have no hold check.
+stages behind ``vru_sync``. The write flag, address and write data are
+registered on ``cfg_clk`` at the edge that raises the request, and the read
+data is held in ``clk`` registers while the acknowledge is high, so they stay
+steady while the synchronised handshake settles and cross without a
+synchroniser. Their paths are bounded by a maximum delay of one ``clk``
+period and have no hold check.
 
 Clock tree
 ----------
@@ -585,11 +588,22 @@ Every clock gate is forced open while its domain's reset is asserted, so that
 the synchronous reset reaches the flops behind it. The reset is ORed into the
 gate's enable ahead of its latch.
 
-The handshake outputs (``draw_ready``, ``l2_arvalid``, ``l2_rready``,
-``vtx_valid``, ``conn_valid`` and ``reg_ack``) are registers with a
-synchronous reset, so they fall at the third edge of their clock after the
-pin is asserted, as the Resets section of the Spine document gives in detail.
-No path joins a reset pin to an output.
+The handshake outputs (``draw_ready``, ``l2_rready``, ``vtx_valid``,
+``conn_valid`` and ``reg_ack``) are registers with a synchronous reset, so
+they fall at the third edge of their clock after the pin is asserted, as the
+Resets section of the Spine document gives in detail. ``l2_arvalid`` is its
+register ANDed with the ``rst_n`` pin, because AXI4 wants ARVALID low
+throughout ARESETn (ARM IHI 0022, A3.1.2), and this gate is the only path
+from a reset pin to an output. The register is 0 whenever the pin rises, so
+the gate can only lower the output. The bound of one ``clk`` period on
+``rst_n`` in the constraints covers this path as well.
+
+The register port takes ``reg_write``, ``reg_addr`` and ``reg_wdata[0]``
+into ``cfg_clk`` registers at the edge that raises the request, and the
+``clk`` domain reads only those registers. They are not reset, so that
+``cfg_rst_n`` cannot change them while the ``clk`` domain takes them. A
+request that ``cfg_rst_n`` drops is therefore performed, if at all, with its
+own fields, whatever the pins do after it.
 
 The slice takes its reset from one register in the spine and registers it
 once more at its pin, so its logic is in reset from the third ``clk`` cycle of
@@ -885,8 +899,9 @@ Targets
    * - batch time, strip-ordered list
      - at most 32 cycles a batch at 8 banks, 40 at 4
      - ``signoff`` goals (``bench_batch_cycles`` of the slice testbench)
-   * - slice latency without conflicts
-     - code on ``sret_data`` within 8 cycles of the link transfer
+   * - slice latency without bank conflicts
+     - code beat on ``sret_data`` within 8 cycles of the link transfer of its
+       last position (Interface, Slot return)
      - ``signoff`` bench (slice testbench)
    * - unit rate
      - recorded, about 12 indices a cycle derived

@@ -564,13 +564,13 @@ the ``clk`` domain. Only the handshake runs on ``cfg_clk``.
      - action
    * - 1
      - ``cfg_clk``
-     - ``reg_req`` is registered (0 while ``cfg_rst_n`` is asserted)
+     - ``reg_req`` is registered (0 while ``cfg_rst_n`` is asserted), and at the edge that raises it ``reg_write``, ``reg_addr`` and ``reg_wdata[0]`` are registered beside it
    * - 2
      - ``clk``
      - the request passes a ``vru_sync``
    * - 3
      - ``clk``
-     - on the synchronised request, ``reg_write``, ``reg_addr`` and ``reg_wdata[0]`` are taken from the pins
+     - on the synchronised request, the registered fields are taken
    * - 4
      - ``clk``
      - the access is made, the read data (0 after a write) is registered and the acknowledge is set
@@ -581,11 +581,12 @@ the ``clk`` domain. Only the handshake runs on ``cfg_clk``.
      - ``clk``
      - the acknowledge is cleared once the synchronised request has fallen
 
-The address and data pins are held by the protocol from the request until the
-acknowledge, and the read data is held in the ``clk`` domain while the
-acknowledge is high, so both are qualified crossings of the two
-synchronisers. A write of ``CTRL`` takes effect in the cycle of the access.
-Counters increment after a read of the same cycle, and a clear of
+The field registers change only at the edge that raises the request and are
+not reset, so the ``clk`` domain takes the fields of that request alone, even
+when ``cfg_rst_n`` drops it or the requester changes its pins during the
+reset. The read data is held in the ``clk`` domain while the acknowledge is
+high. Both are qualified crossings of the two synchronisers. A write of
+``CTRL`` takes effect in the cycle of the access. Counters increment after a read of the same cycle, and a clear of
 ``ERROR_COUNT`` in the cycle of an error beat leaves the count at 1 and
 ``STATUS.rlast_error`` set by a mismatch in that cycle. ``STATUS.busy`` is
 kept by a count of draws accepted and not yet completed. Every event is
@@ -610,12 +611,15 @@ Resets
 
 In test mode both synchronisers and the slice reset registers pass the pins
 through. Every clock gate is forced open while its domain's reset is asserted.
-The port outputs ``draw_ready``, ``l2_arvalid``, ``l2_rready``, ``vtx_valid``
-and ``conn_valid`` are registers with a synchronous reset, so they are 0 from
+The port outputs ``draw_ready``, ``l2_rready``, ``vtx_valid`` and
+``conn_valid`` are registers with a synchronous reset, so they are 0 from
 the third ``clk`` edge after ``rst_n`` falls until the third edge after it
 rises. In the first two cycles of ``rst_n`` they still follow the logic, and a
 draw transferred then is cleared with the queue. The output data registers are
-reset to 0 as well.
+reset to 0 as well. The fetch unit ANDs its address valid register with the
+``rst_n`` pin to give ``l2_arvalid``, which is therefore 0 whenever the pin
+is low. The register is 0 by the time the pin rises, so the gate never raises
+the output.
 
 A reset of ``rst_n`` alone clears the return buffer's pointers and line state,
 so an L2 beat of a burst issued before it is never expected. A register
@@ -680,9 +684,9 @@ to the first cycle in which the output is valid, with no stall.
    * - ``vret`` transfer
      - ``vtx_valid``
      - 2 (earlier design)
-   * - ``reg_req`` rising
+   * - ``cfg_clk`` edge that first samples ``reg_req`` high
      - ``reg_ack`` rising
-     - 4 ``cfg_clk`` and 4 ``clk`` cycles, plus synchroniser phase
+     - 3 ``cfg_clk``, or 4 when a synchroniser resolves late (Interface, Register port)
 
 The link readers supply up to 16 indices a cycle, four for each slice, and
 each link takes four a cycle, so all four links can run at once. A reader

@@ -100,12 +100,10 @@ scheme = "synchroniser"
 from = ["u_spine.u_registers.acknowledge*"]
 reason = "the acknowledge level leaves a clk register and passes two cfg_clk stages before reg_ack"
 
-# the held fields of a request are asynchronous inputs, and the request that qualifies them leaves a
-# cfg_clk register before its synchroniser, so the qualified scheme cannot tie the two together
 [[crossing]]
-scheme = "other"
-from = ["reg_write", "reg_addr", "reg_wdata"]
-reason = "held at the pins from before reg_req until reg_ack, and taken by clk registers only in the cycle in which the synchronised request starts an access"
+scheme = "qualified"
+from = ["u_spine.u_register_port.field_*"]
+reason = "the request's fields leave cfg_clk registers that change only at the edge that raises the request, and clk registers take them only in the cycle in which the synchronised request starts an access"
 
 [[crossing]]
 scheme = "qualified"

@@ -1031,6 +1031,8 @@ module vru_tb;
       end
       close_batches();
     end else begin
+      // AXI4 wants ARVALID low at every edge of ARESETn
+      if (l2_arvalid) fail("l2_arvalid is 1 at a clk edge with rst_n low");
       rvalid_q <= 1'b0;
       arready_q <= 1'b0;
       l2_rlast <= 1'b0;
@@ -1085,6 +1087,12 @@ module vru_tb;
     sampled_rdata = reg_rdata;
     sampled_cfg_rst_n = cfg_rst_n;
     -> cfg_tick;
+  end
+
+  // the register behind the gate of l2_arvalid is 0 whenever rst_n rises
+  always @(posedge rst_n) begin
+    #(0.01);
+    if (l2_arvalid) fail("l2_arvalid rose with rst_n");
   end
 
   always @(posedge reg_ack) begin
@@ -1158,6 +1166,8 @@ module vru_tb;
     longint floor_cycle;
     longint earlier_clear_cycle;
     int earlier_clear_floor;
+    bit steady;
+    int resets;
     while (reg_busy) @(cfg_tick);
     reg_busy = 1'b1;
     done = 1'b0;
@@ -1170,6 +1180,8 @@ module vru_tb;
     reg_wdata <= wdata;
     reg_req <= 1'b1;
     total_reg_accesses++;
+    steady = rst_n && rst_high_cycles > 3;
+    resets = total_resets + total_cfg_resets;
     snap_request_cycle = cycle;
     floor_cycle = cycle - SETTLE;
     reset_during_access = !rst_n;
@@ -1195,6 +1207,8 @@ module vru_tb;
         rdata = sampled_rdata;
         done = 1'b1;
         reg_req <= 1'b0;
+        steady = steady && rst_n && resets == total_resets + total_cfg_resets;
+        if (steady && (waited < 4 || waited > 5)) fail($sformatf("reg_ack rose %0d cfg_clk cycles after the edge that took reg_req", waited - 1));
         break;
       end
       waited++;
@@ -1234,6 +1248,8 @@ module vru_tb;
         @(cfg_tick);
         if (!sampled_cfg_rst_n || !sampled_ack) break;
         waited++;
+        steady = steady && rst_n && resets == total_resets + total_cfg_resets;
+        if (steady && waited == 6) fail("reg_ack still high five cfg_clk cycles after the edge that took reg_req low");
         if (waited > 4000) begin
           fail("reg_ack stayed high after reg_req fell");
           finish_run();
@@ -1996,6 +2012,144 @@ module vru_tb;
     read_all();
   endtask
 
+  // rst_n while a burst waits for l2_arready, first 0.2 ns after a clk edge,
+  // then from random points of the cycle
+  task automatic test_arvalid_reset();
+    logic [31:0] value;
+    south_ready_always();
+    draw_gap_pct = 0;
+    for (int round = 0; round < 4; round++) begin
+      longint start;
+      int high_edges = 0;
+      l2_random(2, 12, 0, 0);
+      queue_draw(rng_main.below(3), 1'b0, rng_main.range(40, 400), KIND_RANDOM, 0, 0, 1'b0);
+      start = cycle;
+      while (!l2_arvalid) begin
+        @(posedge clk);
+        if (cycle > start + 200) begin
+          fail("l2_arvalid never rose");
+          break;
+        end
+      end
+      clk_cycles(rng_main.range(2, 6));
+      if (round == 0) begin
+        @(posedge clk);
+        #(0.2);
+      end else begin
+        async_point();
+      end
+      fork
+        reset_clk_domain(16);
+      join_none
+      wait (rst_n == 1'b0);
+      draw_queue.delete();
+      draw_current = null;
+      while (!rst_n) begin
+        @(posedge clk);
+        if (!rst_n && l2_arvalid) high_edges++;
+      end
+      $display("arvalid_reset: round %0d, l2_arvalid high at %0d clk edges with rst_n low", round, high_edges);
+      l2_random(2, 12, 100, 0);
+      queue_draw(rng_main.below(3), 1'b0, rng_main.range(1, 200), KIND_RANDOM, 0, 0, 1'b0);
+      wait_idle(20000);
+      reg_read(ADDR_DRAW_COUNT, value);
+      if (value != 1) fail($sformatf("DRAW_COUNT is %0d after one draw following rst_n", value));
+    end
+  endtask
+
+  // CTRL must read 1 after the trial, and a draw must be accepted
+  task automatic draw_after_drop(string what);
+    logic [31:0] value;
+    longint start;
+    reg_read(ADDR_CTRL, value);
+    queue_draw(rng_main.below(3), 1'b0, rng_main.range(1, 200), KIND_RANDOM, 0, 0, 1'b0);
+    start = cycle;
+    while (draw_current != null || draw_queue.size() > 0) begin
+      @(posedge clk);
+      if (cycle > start + 300) begin
+        fail($sformatf("draw refused after %s", what));
+        reg_write_word(ADDR_CTRL, 32'h1);
+        start = cycle;
+      end
+    end
+    wait_idle(20000);
+  endtask
+
+  // a read of ID dropped by cfg_rst_n, which falls 50 to 2,100 ps after the
+  // edge that registers reg_req, with the requester leaving a write of 0 to
+  // CTRL on its pins. Then a write of 1 to CTRL raised before overlapping
+  // resets. The requester lowers reg_req and leaves a write of 0 on its pins
+  // 7 ns into cfg_rst_n, just after rst_n has ended, so the request is still
+  // high when the clk domain leaves reset.
+  task automatic test_register_reset_drop();
+    real delays[$] = '{0.05, 0.3, 0.7, 1.0, 1.5, 2.1};
+    real phase;
+    l2_random(2, 12, 100, 0);
+    south_ready_always();
+    draw_gap_pct = 0;
+
+    // the two clocks drift apart, so each trial meets its own phase
+    cfg_period = 5.0 * (1.0 + real'(rng_main.range(10, 39)) / 10000.0);
+    for (int k = 0; k < 6; k++) delays.push_back(0.05 + 1.45 * real'(rng_main.below(1000)) / 1000.0);
+
+    foreach (delays[k]) begin
+      clk_cycles(rng_main.range(20, 200));
+      while (reg_busy) @(cfg_tick);
+      reg_busy = 1'b1;
+      @(cfg_tick);
+      reg_write <= 1'b0;
+      reg_addr <= ADDR_ID;
+      reg_wdata <= '0;
+      reg_req <= 1'b1;
+      total_reg_accesses++;
+      @(posedge cfg_clk);
+      phase = $realtime - clk_period / 2.0;
+      phase = phase - clk_period * $floor(phase / clk_period);
+      #(delays[k]);
+      cfg_rst_n = 1'b0;
+      total_cfg_resets++;
+      reg_req <= 1'b0;
+      reg_write <= 1'b1;
+      reg_addr <= ADDR_CTRL;
+      reg_wdata <= '0;
+      #(cfg_period * 8);
+      cfg_rst_n = 1'b1;
+      reg_busy = 1'b0;
+      $display("register_reset_drop: cfg_rst_n %0.2f ns after the edge that took the read, clk edge %0.2f ns before it", delays[k], phase);
+      draw_after_drop("a read dropped by cfg_rst_n");
+    end
+
+    for (int trial = 0; trial < 4; trial++) begin
+      clk_cycles(rng_main.range(20, 200));
+      while (reg_busy) @(cfg_tick);
+      reg_busy = 1'b1;
+      @(cfg_tick);
+      reg_write <= 1'b1;
+      reg_addr <= ADDR_CTRL;
+      reg_wdata <= 32'h1;
+      reg_req <= 1'b1;
+      total_reg_accesses++;
+      @(posedge cfg_clk);
+      #(0.05);
+      fork
+        reset_clk_domain(16);
+        begin
+          #(10.0);
+          cfg_rst_n = 1'b0;
+          total_cfg_resets++;
+          #(7.0);
+          reg_req <= 1'b0;
+          reg_wdata <= '0;
+          #(cfg_period * 8 - 7.0);
+          cfg_rst_n = 1'b1;
+        end
+      join
+      reg_busy = 1'b0;
+      $display("register_reset_drop: write of CTRL raised before rst_n and cfg_rst_n 10 ns apart");
+      draw_after_drop("a write dropped by overlapping resets");
+    end
+  endtask
+
   // clocks, with a random phase between them
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2051,6 +2205,8 @@ module vru_tb;
       "registers": test_registers();
       "random": test_random();
       "scan_reset": test_scan_reset();
+      "arvalid_reset": test_arvalid_reset();
+      "register_reset_drop": test_register_reset_drop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -33,7 +33,10 @@ module vru_spine (
   output logic             reg_ack,
   input  logic             reg_write,
   input  logic [3:0]       reg_addr,
+  // only CTRL.enable takes write data
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]      reg_rdata,
 
   input  logic             scan_enable,
@@ -120,6 +123,7 @@ module vru_spine (
   vru_spine_fetch u_fetch (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .rst_n_pin       (rst_n),
     .command_valid   (command_valid),
     .command_pop     (command_pop),
     .command_fields  (command_fields),
@@ -361,27 +365,36 @@ module vru_spine (
 
   // registers and the register port
   logic        request;
+  logic        field_write;
+  logic [3:0]  field_address;
+  logic        field_data;
   logic        acknowledge;
   logic [31:0] register_data;
 
   vru_spine_register_port u_register_port (
-    .cfg_clk     (cfg_clk),
-    .cfg_rst_n   (port_rst_n),
-    .reg_req     (reg_req),
-    .reg_ack     (reg_ack),
-    .reg_rdata   (reg_rdata),
-    .request     (request),
-    .acknowledge (acknowledge),
-    .read_data   (register_data)
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (port_rst_n),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata[0]),
+    .reg_rdata     (reg_rdata),
+    .request       (request),
+    .field_write   (field_write),
+    .field_address (field_address),
+    .field_data    (field_data),
+    .acknowledge   (acknowledge),
+    .read_data     (register_data)
   );
 
   vru_spine_registers u_registers (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .request       (request),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .field_write   (field_write),
+    .field_address (field_address),
+    .field_data    (field_data),
     .acknowledge   (acknowledge),
     .read_data     (register_data),
     .enable_next   (enable_next),

@@ -1,6 +1,7 @@
 module vru_spine_fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
 
   input  logic        command_valid,
   output logic        command_pop,
@@ -94,9 +95,10 @@ module vru_spine_fetch (
   logic [6:0] free_lines;
   logic       settle;
   logic       issue;
+  logic       address_valid;
 
   assign block_left = 4'd8 - {1'b0, line[2:0]};
-  assign issue = busy && !settle && !l2_arvalid && !burst_full && 7'(length) <= free_lines;
+  assign issue = busy && !settle && !address_valid && !burst_full && 7'(length) <= free_lines;
 
   assign burst_push = issue;
   assign burst_length = 3'(length - 4'd1);
@@ -112,7 +114,7 @@ module vru_spine_fetch (
       final_burst <= 1'b0;
       free_lines <= '0;
       write_pointer <= '0;
-      l2_arvalid <= 1'b0;
+      address_valid <= 1'b0;
       draw_valid <= 1'b0;
     end else begin
       setup <= take && count != '0;
@@ -131,9 +133,9 @@ module vru_spine_fetch (
         write_pointer <= write_pointer + 7'(length);
       end
       if (issue) begin
-        l2_arvalid <= 1'b1;
+        address_valid <= 1'b1;
       end else if (l2_arready) begin
-        l2_arvalid <= 1'b0;
+        address_valid <= 1'b0;
       end
       if (take) begin
         draw_valid <= 1'b1;
@@ -182,6 +184,11 @@ module vru_spine_fetch (
     end
   end
 
+  // the reset pin masks the valid at once, because AXI4 wants ARVALID low
+  // throughout ARESETn and the synchronised reset clears the register only two
+  // cycles later. The register is 0 whenever the pin rises, so the gate never
+  // raises the output.
+  assign l2_arvalid = address_valid && rst_n_pin;
   assign l2_araddr = {address_line, 6'b0};
   assign l2_arlen = {5'b0, address_length};
 

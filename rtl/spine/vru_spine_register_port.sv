@@ -4,9 +4,15 @@ module vru_spine_register_port (
 
   input  logic        reg_req,
   output logic        reg_ack,
+  input  logic        reg_write,
+  input  logic [3:0]  reg_addr,
+  input  logic        reg_wdata,
   output logic [31:0] reg_rdata,
 
   output logic        request,
+  output logic        field_write,
+  output logic [3:0]  field_address,
+  output logic        field_data,
   input  logic        acknowledge,
   input  logic [31:0] read_data
 );
@@ -17,6 +23,17 @@ module vru_spine_register_port (
       request <= 1'b0;
     end else begin
       request <= reg_req;
+    end
+  end
+
+  // the fields are taken at the edge that raises the request and are not
+  // reset, because the clk domain can still be taking them while cfg_rst_n
+  // clears the request. Nothing that the pins do later reaches that domain.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst_n && reg_req && !request) begin
+      field_write <= reg_write;
+      field_address <= reg_addr;
+      field_data <= reg_wdata;
     end
   end
 

@@ -3,12 +3,9 @@ module vru_spine_registers (
   input  logic        rst_n,
 
   input  logic        request,
-  input  logic        reg_write,
-  input  logic [3:0]  reg_addr,
-  // only CTRL.enable takes write data
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] reg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        field_write,
+  input  logic [3:0]  field_address,
+  input  logic        field_data,
   output logic        acknowledge,
   output logic [31:0] read_data,
 
@@ -36,7 +33,8 @@ module vru_spine_registers (
     .sync_out (request_sync)
   );
 
-  // address and data are held by the protocol, so they are taken once the request is seen
+  // the fields change only at the cfg_clk edge that raises the request, so
+  // they have settled by the time the synchronised request starts an access
   logic        access;
   logic        start;
   logic        write;
@@ -67,9 +65,9 @@ module vru_spine_registers (
       address <= '0;
       write_data <= 1'b0;
     end else if (start) begin
-      write <= reg_write;
-      address <= reg_addr;
-      write_data <= reg_wdata[0];
+      write <= field_write;
+      address <= field_address;
+      write_data <= field_data;
     end
   end
 
