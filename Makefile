@@ -182,12 +182,14 @@ flow-ci:
 check-routed: $(BUILD)/8_final.odb
 	LEVEL=$(LEVEL) BUILD=$(BUILD) $(OPENROAD) scripts/check_routed.tcl
 
-# scan shift through every chain of a placed level, and the self-test on a broken chain
-scan-sim: $(BUILD)/5_place.odb
-	bash tests/scan/run.sh $(LEVEL)
+# scan shift through every chain of a level and the self-test on a broken chain of the slice, on the placed
+# databases unless SCAN_STAGE names another
+SCAN_STAGE ?= 5_place
+scan-sim: $(BUILD)/$(SCAN_STAGE).odb
+	SCAN_STAGE=$(SCAN_STAGE) bash tests/scan/run.sh $(LEVEL)
 
 scan-sim-test:
-	bash tests/scan/run.sh --self-test
+	SCAN_STAGE=$(SCAN_STAGE) bash tests/scan/run.sh --self-test
 
 # the testbenches, mutants and sign-off configuration of one level, by the sign-off command
 function-vru_slice function-vru:
@@ -242,11 +244,13 @@ TOP_PLACE_THREADS ?= 8
 SIGNOFF_STEPS = \
   "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice THREADS=$(SLICE_THREADS) handoff" \
   "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice check-routed" \
-  "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice scan-sim" \
+  "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice check-floorplan CHECK_STAGE=8_final" \
+  "$(MAKE) LEVEL=vru_slice BUILD=build/vru_slice scan-sim scan-sim-test SCAN_STAGE=8_final" \
   "signoff run signoff/vru_slice.toml -j $(THREADS) --out build/signoff/vru_slice" \
   "$(MAKE) LEVEL=vru BUILD=build/vru THREADS=$(TOP_THREADS) PLACE_THREADS=$(TOP_PLACE_THREADS) handoff" \
   "$(MAKE) LEVEL=vru BUILD=build/vru check-routed" \
-  "$(MAKE) LEVEL=vru BUILD=build/vru scan-sim" \
+  "$(MAKE) LEVEL=vru BUILD=build/vru check-floorplan CHECK_STAGE=8_final" \
+  "$(MAKE) LEVEL=vru BUILD=build/vru scan-sim SCAN_STAGE=8_final" \
   "signoff run signoff/vru.toml -j $(THREADS) --out build/signoff/vru" \
   "$(MAKE) flat-timing" \
   "$(MAKE) xreset"

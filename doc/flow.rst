@@ -228,7 +228,8 @@ Make targets
      - what CI runs, two tracks side by side: the function track (the
        reference model's tests, ``signoff`` lock, design, bench and mutants
        at both levels, the four-state reset simulation and its self-test)
-       and the flow track (``flow-ci``, the slice's ``test-floorplan`` and
+       and the flow track (``flow-ci``, the slice's ``test-floorplan``, its
+       scan shift simulation with the self-test on the placed database, and
        ``early`` at both levels)
    * - ``make function-LEVEL``
      - ``signoff run --only lock,design,bench,mutants`` for the level
@@ -242,8 +243,10 @@ Make targets
      - the level up to that stage, ``final`` with its GDS
    * - ``make check-routed``
      - utilization, SLVT share, insertion delay and skew of the routed level
-   * - ``make scan-sim``
-     - the scan shift simulation of every chain of the placed level
+   * - ``make scan-sim``, ``make scan-sim-test``
+     - the scan shift simulation of every chain of the level, and its
+       self-test on the slice, on the placed databases or on the stage that
+       ``SCAN_STAGE`` names
    * - ``make handoff``, ``make handoff-test``
      - GDS, LEF, Liberty and SPEF of each corner, netlist, the SDC of each
        mode, the routed database and the slice's pin table of a routed level
@@ -253,8 +256,10 @@ Make targets
      - flat timing across both levels (Flat timing), and its self-test
    * - ``make signoff``
      - every level from its sources to GDS with its hand-off views, the
-       sign-off command on each, the routed-level checks, the scan shift
-       simulations, flat timing and the four-state reset simulation; a
+       sign-off command on each, the routed-level checks, the floorplan and
+       scan check, the scan shift simulations and the slice's self-test of
+       them on the final databases, flat timing and the four-state reset
+       simulation; a
        failing step does not stop the others, and the target fails at the
        end if any did
 
@@ -495,10 +500,17 @@ and layer and within the spine or the west channel, the slice's pins in its
 lower half, the channels at most 12 um, the return buffer in the north half
 of the spine, and the keep-out (the common area of its M1 to M6
 obstructions, at least 25 x 30 um) with its place, a placement blockage over
-it and no instance in it. It traces every chain from its scan input to its scan output
-and fails on a chain of 2,000 flops or more, a chain out of its numbering or
-a scan flop on no chain. At the top a slice's chains are counted from the
-slice's chain report.
+it and no instance in it. It traces every chain from its scan input to its scan output,
+past buffers, inverters and lockup latches, and fails on a chain of 2,000
+flops or more, a chain out of its numbering, a chain whose length differs
+from the stitching report (``reports/5_scan_chains.txt``) or a scan flop on
+no chain. At the top a slice's chains are counted from the slice's chain
+report.
+
+CI runs the check on the placed slice and on the top's power grid. ``make
+signoff`` runs it on the final database of each level (``8_final.odb``),
+since the tree, the route, hold repair and the eco all edit the scan paths
+after placement.
 
 A miss that stands in ``signoff/pending`` under ``LEVEL_ITEM`` is reported
 as open and does not fail the check, and a listed row under which nothing
@@ -507,15 +519,22 @@ listed so far.
 
 ``tests/floorplan/run.sh`` writes copies of the database with one fault each
 and requires the check to reject every one with the expected message. The
-slice has four faults (an SRAM in R180, a pin on the north edge, a broken
-chain, a pending row with nothing failing under it) and the top four (an
-SRAM in R180, ``u_slice_se`` in R0, a west pin outside the channel, the
-keep-out open on M3).
+slice has six faults (an SRAM in R180, a pin on the north edge, a broken
+chain, a chain one flop short of its stitched length, a pending row with
+nothing failing under it, a boundary register 40 um from its pin) and the
+top four (an SRAM in R180, ``u_slice_se`` in R0, a west pin outside the
+channel, the keep-out open on M3).
 
 On the placed databases of ``slice-route-6`` and ``top-trial-10`` the check
 passes on both levels, the spine's four chains included (1,901 to 1,940
 flops), and the slice's faults, ``far_register`` among them, were each
-rejected.
+rejected. On the slice's final database the check gives the same results as
+on its placed one, and every chain still holds its stitched length, although
+3,740 of its 4,674 links now pass one buffer and 340 pass two to four, all
+but six of them hold buffers.
+The faults are written on a placed database, since on a routed one the
+register behind ``link_data[0]`` stands behind more than the port buffer and
+``far_register`` cannot be written.
 
 Slice floorplan
 ---------------

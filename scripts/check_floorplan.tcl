@@ -594,10 +594,10 @@ if {$level eq "vru" && [dict size $slice_boxes] == 4} {
 }
 
 # scan chains, traced from each scan input through the flops' SI and QN
-# a scan path may pass repair buffers, inverters and a lockup latch between two flops, and at the top a slice's chain
+# a scan path may pass repair and hold buffers, inverters and a lockup latch between two flops, and at the top a slice's chain
 proc scan_successor {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && $frontier ne {}} {incr depth} {
+  for {set depth 0} {$depth < 16 && $frontier ne {}} {incr depth} {
     set next_frontier {}
     foreach candidate $frontier {
       foreach iterm [$candidate getITerms] {
@@ -645,6 +645,18 @@ foreach inst [$block getInsts] {
 }
 set own_chains [llength $scan_in_ports]
 
+proc chain_lengths {report} {
+  set lengths {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain (\d+) .* flops (\d+)} $line -> index length]} {
+      dict set lengths $index $length
+    }
+  }
+  close $channel
+  return $lengths
+}
+
 # the slice's own check traces its chains, and the top takes their lengths from the slice's chain report
 set slice_chains {}
 if {$level eq "vru"} {
@@ -652,15 +664,15 @@ if {$level eq "vru"} {
   if {![file exists $chain_report]} {
     fail "no slice chain report $chain_report"
   } else {
-    set channel [open $chain_report]
-    foreach line [split [read $channel] "\n"] {
-      if {[regexp {^chain (\d+) .* flops (\d+)} $line -> index length]} {
-        dict set slice_chains $index $length
-      }
-    }
-    close $channel
+    set slice_chains [chain_lengths $chain_report]
   }
 }
+
+# the stages after placement must keep this level's chains at the lengths that the stitching reported
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : [file dirname $database]}]
+set stitching_report $build/reports/5_scan_chains.txt
+set stitched_lengths [expr {[file exists $stitching_report] ? [chain_lengths $stitching_report] : {}}]
+
 set slice_order {u_slice_nw u_slice_ne u_slice_sw u_slice_se}
 set chain_count [expr {$own_chains + 4 * [dict size $slice_chains]}]
 if {$level eq "vru" && $chain_count != 20} {
@@ -733,10 +745,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     fail "chain $chain from scan_in\[$chain\] does not reach a scan output after $length flops"
   } elseif {$ended ne "scan_out\[$chain\]"} {
     fail "chain $chain from scan_in\[$chain\] ends on $ended"
+  } elseif {$through eq {} && ![dict exists $stitched_lengths $chain]} {
+    fail "chain $chain is stitched, but $stitching_report does not list it"
+  } elseif {$through eq {} && [dict get $stitched_lengths $chain] != $length} {
+    fail "chain $chain ($owner) holds $length flops, the stitching report gives [dict get $stitched_lengths $chain]"
   } elseif {$length >= 2000} {
     missed scan_chain_length "chain $chain ($owner) holds $length flops, the limit is under 2000"
   } else {
-    pass "chain $chain ($owner) holds $length flops"
+    pass "chain $chain ($owner) holds $length flops, as stitched"
   }
 }
 if {$stitched && $traced != $scan_flops} {

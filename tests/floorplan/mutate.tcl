@@ -52,6 +52,26 @@ switch -- $mutation {
       }
     }
   }
+  short_chain {
+    # one flop leaves its chain, because the flop after it takes its scan input
+    set count 0
+    set next {}
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]] || [incr count] < 500} continue
+      foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next $iterm
+        }
+      }
+      if {$next ne {}} {
+        $next connect [[$inst findITerm SI] getNet]
+        break
+      }
+    }
+    if {$next eq {}} {
+      error "no scan flop drives the next one's scan input directly"
+    }
+  }
   far_register {
     # the register behind link_data[0] (the slice) or behind u_slice_ne's sret_valid (the top), 40 um away
     if {[$block findInst u_slice_ne] eq "NULL"} {

@@ -10,6 +10,7 @@ if [ "$level" = vru_slice ]; then
   cases="turned_sram|SRAM .* stands in R180
 north_pin|port link_valid is on the north edge on M5
 broken_chain|does not reach a scan output
+short_chain|chain [0-9] \\(slice\\) holds .* flops, the stitching report gives
 stale_pending|lists vru_slice_scan_chain_length, but nothing fails under it
 far_register|boundary register .* of link_data\\[0\\] is .* um from its pin"
 else

@@ -8,15 +8,27 @@ if {[info exists ::env(BYPASS)] && $::env(BYPASS) ne ""} {
   if {$skipped eq "NULL"} {
     error "no instance $::env(BYPASS)"
   }
-  set shifted [[$skipped findITerm QN] getNet]
+
+  # the next scan input, past the buffers and inverters that repair and hold repair put on the path
   set successor {}
-  foreach iterm [$shifted getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend successor $iterm
+  set frontier [list [[$skipped findITerm QN] getNet]]
+  for {set depth 0} {$depth < 16 && $successor eq {} && $frontier ne {}} {incr depth} {
+    set next_frontier {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend successor $iterm
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
+          [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend next_frontier [[$inst findITerm Y] getNet]
+        }
+      }
     }
+    set frontier $next_frontier
   }
   if {[llength $successor] != 1} {
-    error "[$skipped getName] drives [llength $successor] scan inputs directly, one wanted"
+    error "[$skipped getName] reaches [llength $successor] scan inputs at its nearest, one wanted"
   }
   set successor [lindex $successor 0]
   $successor connect [[$skipped findITerm SI] getNet]
@@ -34,26 +46,61 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $::env(NETLIST)
 
-# the kit models only the regular threshold flavour, so every other flavour's cell instantiates its
-# regular twin, which has the same function and pins
-set channel [open $::env(FLAVOURS) w]
+# Every model has zero delay, so where a flop's clock passes more tree buffers than that of the flop before it
+# on its chain, the simulator's event order decides whether it takes that flop's old or new output. Each flop
+# therefore instantiates a wrapper whose outputs follow the clock edge by 1 ns.
+set channel [open $::env(NETLIST)]
+set text [read $channel]
+close $channel
+set flops [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^(SDF|DFF|ASYNC_DFF)}]]
+set wrapped [regsub -all -line {^(\s+)((SDF|DFF|ASYNC_DFF)\w*_ASAP7_75t_(R|L|SL))(\s)} $text {\1\2_delayed\5} text]
+if {$wrapped != $flops} {
+  error "$wrapped of $flops flops found in the netlist"
+}
+set channel [open $::env(NETLIST) w]
+puts -nonewline $channel $text
+close $channel
+
+# the kit models only the regular threshold flavour, so every other flavour's cell and every flop's wrapper
+# instantiate the regular twin, which has the same function and pins
+set channel [open $::env(MODELS) w]
+puts $channel "`timescale 1ns/1ps\n"
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     set name [$master getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
       continue
     }
+    set flop [regexp {^(SDF|DFF|ASYNC_DFF)} $name]
+    if {!$flop && [string match *_R $name]} continue
     set pins {}
     set declarations {}
+    set outputs {}
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND}} continue
       set pin [$mterm getName]
       lappend pins $pin
       lappend declarations "  [string tolower [$mterm getIoType]] $pin;"
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        lappend outputs $pin
+      }
     }
-    puts $channel "module $name ([join $pins {, }]);"
-    puts $channel [join $declarations "\n"]
-    puts $channel "  ${stem}R twin ([join [lmap pin $pins {format ".%s(%s)" $pin $pin}] {, }]);"
+    if {$flop} {
+      puts $channel "module ${name}_delayed ([join $pins {, }]);"
+      puts $channel [join $declarations "\n"]
+      foreach pin $outputs {
+        puts $channel "  wire settled_$pin;"
+      }
+      set connections [lmap pin $pins {format ".%s(%s)" $pin [expr {$pin in $outputs ? "settled_$pin" : $pin}]}]
+      puts $channel "  ${stem}R twin ([join $connections {, }]);"
+      foreach pin $outputs {
+        puts $channel "  assign #1 $pin = settled_$pin;"
+      }
+    } else {
+      puts $channel "module $name ([join $pins {, }]);"
+      puts $channel [join $declarations "\n"]
+      puts $channel "  ${stem}R twin ([join [lmap pin $pins {format ".%s(%s)" $pin $pin}] {, }]);"
+    }
     puts $channel "endmodule\n"
   }
 }

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# scan shift simulation of a placed level in Icarus: every chain must return its pattern after exactly its flop count
+# scan shift simulation of one level in Icarus: every chain must return its pattern after exactly its flop count
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 threads=${THREADS:-4}
+stage=${SCAN_STAGE:-5_place}
 margin=128
 
 fail() {
@@ -42,15 +43,15 @@ chain_lengths() {
     awk '$1 != NR - 1 {exit 1} {print $2}'
 }
 
-# netlist, flavour models and port list of one placed database: DATABASE FOLDER [BYPASS]
+# netlist, cell models and port list of one database: DATABASE FOLDER [BYPASS]
 write_netlist() {
   local database=$1 folder=$2 bypass=${3:-}
   [ -f "$database" ] || fail "no database $database"
   mkdir -p "$folder"
   local name
   name=$(basename "$(dirname "$database")")
-  DATABASE=$database NETLIST=$folder/$name.v FLAVOURS=$folder/flavours.v PORTS=$folder/ports.svh BYPASS=$bypass \
-    openroad -threads "$threads" -no_init -exit -log "$folder/netlist.log" tests/scan/netlist.tcl > /dev/null 2>&1 ||
+  DATABASE=$database NETLIST=$folder/$name.v MODELS=$folder/models.v PORTS=$folder/ports.svh BYPASS=$bypass \
+    openroad -threads "$threads" -no_init -exit tests/scan/netlist.tcl > "$folder/netlist.log" 2>&1 ||
     fail "the netlist of $database could not be written, see $folder/netlist.log"
   [ -s "$folder/$name.v" ] || fail "no netlist in $folder/$name.v"
 }
@@ -119,12 +120,12 @@ simulate() {
   [ -n "$slice_netlist" ] && sources+=("$slice_netlist")
   local started=$SECONDS
   iverilog -g2012 -o "$folder/scan_tb" -s scan_tb -I "$folder" tests/scan/scan_tb.sv "${sources[@]}" \
-    tb/models/vru_regfile_model.sv tb/models/fakeregfile_*.sv -l "$folder/flavours.v" "${cell_models[@]}" \
+    tb/models/vru_regfile_model.sv tb/models/fakeregfile_*.sv -l "$folder/models.v" "${cell_models[@]}" \
     > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; fail "the simulation of $level does not build"; }
   local built=$SECONDS
   timeout 1800 vvp -n "$folder/scan_tb" > "$folder/run.log" 2>&1
   echo "exit $?" >> "$folder/run.log"
-  echo "$folder: build $((built - started)) s, simulation $((SECONDS - built)) s"
+  echo "$folder ($stage): build $((built - started)) s, simulation $((SECONDS - built)) s"
 }
 
 # a run passes only on its closing line, with every chain passing and vvp ending cleanly
@@ -139,10 +140,10 @@ verdict() {
 
 if [ "$self_test" = 0 ]; then
   out=build/scan/$level
-  write_netlist build/$level/5_place.odb "$out"
+  write_netlist build/$level/$stage.odb "$out"
   slice_netlist=
   if [ "$level" = vru ]; then
-    write_netlist build/vru_slice/5_place.odb build/scan/vru/slice
+    write_netlist build/vru_slice/$stage.odb build/scan/vru/slice
     slice_netlist=build/scan/vru/slice/vru_slice.v
   fi
   simulate "$level" "$out" "$slice_netlist"
@@ -157,9 +158,9 @@ rm -rf "$out"
 first=$(sed -n 's/^chain 1 .* first \([^ ]*\) last .*/\1/p' build/vru_slice/reports/5_scan_chains.txt)
 length=$(sed -n 's/^chain 1 .* flops \([0-9][0-9]*\) .*/\1/p' build/vru_slice/reports/5_scan_chains.txt)
 [ -n "$first" ] && [ -n "$length" ] || fail "no chain 1 in build/vru_slice/reports/5_scan_chains.txt"
-write_netlist build/vru_slice/5_place.odb "$out/clean"
+write_netlist build/vru_slice/$stage.odb "$out/clean"
 simulate vru_slice "$out/clean"
-write_netlist build/vru_slice/5_place.odb "$out/bypass" "$first"
+write_netlist build/vru_slice/$stage.odb "$out/bypass" "$first"
 grep '^bypass' "$out/bypass/netlist.log"
 simulate vru_slice "$out/bypass"
 grep -E '^(chain|SCAN)' "$out/bypass/run.log"
