@@ -120,6 +120,17 @@ awk -F'\t' -v OFS='\t' -v summary="$out/port_budgets.txt" '
 ' "${tables[@]}" > "$out/port_budgets.tsv"
 code=$?
 [ $code -eq 2 ] && exit 2
+
+# arrival at the four slice clock pins, for the rebudget of the slice's clock latency
+latency_tables=()
+for corner in $corners; do
+  [ "$(awk 'NR > 1' "$out/$corner/slice_clocks.tsv" 2> /dev/null | wc -l)" -eq 4 ] || error "no clock pin figures from $corner"
+  latency_tables+=("$out/$corner/slice_clocks.tsv")
+done
+awk 'FNR > 1 || NR == 1' "${latency_tables[@]}" > "$out/slice_clocks.tsv"
+awk -F'\t' 'NR > 1 && (!($1 in late) || $5 + 0 > late[$1]) {late[$1] = $5 + 0; where[$1] = $2; budget = $3}
+  END {for (corner in late) printf "FLAT INFO: slice clock pins: latest arrival %.1f ps at %s (%s), %s ps in the slice constraints\n", late[corner], corner, where[corner], budget}' \
+  "$out/slice_clocks.tsv"
 cat "$out/port_budgets.txt"
 if [ $code -ne 0 ]; then
   echo "FLAT FAIL: port budgets: a slice pin is over budget or untimed in some context, see $out/port_budgets.txt"

@@ -394,6 +394,38 @@ foreach key {{input max} {input min} {output max} {output min}} {
     stop "$slice_sdc: no $key budget"
   }
 }
+if {![regexp -line {^\s*set_clock_latency\s+-source\s+([0-9.]+)\s+\[get_clocks clk\]\s*$} $text -> latency_budget]} {
+  stop "$slice_sdc: no source latency of clk"
+}
+
+# the top's share of the tree at each slice's clock pin, read at the cells that the pin drives inside
+set channel [open $out/slice_clocks.tsv w]
+puts $channel "corner\tinstance\tbudget_ps\tearly_ps\tlate_ps"
+foreach instance $instances {
+  set net [get_nets -quiet $instance/clk]
+  if {[llength $net] != 1} {
+    stop "no net $instance/clk inside the slice"
+  }
+  set early ""
+  set late ""
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set value [figure $load arrival_min_rise]
+    if {$value ne "" && ($early eq "" || $value < $early)} {
+      set early $value
+    }
+    set value [figure $load arrival_max_rise]
+    if {$value ne "" && ($late eq "" || $value > $late)} {
+      set late $value
+    }
+  }
+  if {$early eq "" || $late eq ""} {
+    stop "no clock arrival at the cells behind $instance/clk"
+  }
+  puts $channel [format "%s\t%s\t%s\t%.1f\t%.1f" $corner $instance $latency_budget $early $late]
+  puts [format "FLAT INFO: %s: clk pin of %s: arrival %.1f to %.1f ps, %s ps in the slice constraints" \
+    $corner $instance $early $late $latency_budget]
+}
+close $channel
 
 # external delay that the top presents at each slice pin, against the instance's own mean arrival
 set channel [open $out/ports.tsv w]

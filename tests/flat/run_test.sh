@@ -41,6 +41,7 @@ if [ "$corner" = SS ]; then
   grep -q '^FLAT \(PASS\|FAIL\): SS: setup WNS' "$log" || complete=0
   grep -q '^FLAT \(PASS\|FAIL\): SS: latest clk arrival' "$log" || complete=0
 fi
+[ "$(grep -c "^FLAT INFO: $corner: clk pin of " "$log")" -eq 4 ] || complete=0
 groups=0
 tabled=0
 if [ -s "$out/good/$corner/ports.tsv" ] && [ -s "$out/good/port_budgets.tsv" ]; then
@@ -69,6 +70,14 @@ else
   [ "$changed" -eq 1 ] && [ $code -eq 1 ] && [ $over -eq 1 ] && [ "$after" -gt "$before" ] && grep -q '^FLAT FAIL: port budgets' "$out/tight.log" && ok=1
   verdict $ok "tightened budget: $direction max delay $budget ps against $port at $actual ps gives exit status $code, pins over budget $before before and $after after"
 fi
+
+# slice constraints without the clock latency, which the rebudget must carry
+slice_sdc=${FLAT_SLICE_SDC:-constraints/vru_slice.func.sdc}
+sed '/set_clock_latency -source/d' "$slice_sdc" > "$out/no_latency.sdc"
+run_case no_latency FLAT_SLICE_SDC=$out/no_latency.sdc
+ok=0
+[ $code -eq 2 ] && grep -q "^FLAT ERROR: $corner: .*no source latency of clk" "$out/no_latency.log" && ! grep -q '^FLAT COMPLETE' "$out/no_latency.log" && ok=1
+verdict $ok "slice constraints without the clock latency give exit status $code"
 
 # missing parasitics of the slice
 run_case missing FLAT_SLICE_SPEF=$out/no_such_%s.spef
