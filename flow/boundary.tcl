@@ -7,7 +7,9 @@
 # connectivity rings) are left to the placer, which already pulls their loads toward the pin
 set boundary_fanout 4
 set boundary_gap 1.0
-set boundary_reach 7.0
+if {![info exists boundary_reach]} {
+  set boundary_reach 7.0
+}
 
 # a level may give its own ports a reach of their own (boundary_port_reach) and ask for room round the cells drawn
 # to them (boundary_padding, in sites on each side, flow/place.tcl)

@@ -27,6 +27,9 @@ set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 set place_density 0.62
+# boundary registers are drawn to 6 um of their pins, since legalisation moved three of them from 7 um to 10.0 to
+# 10.5 um, past the 10 um that the floorplan check allows, once the control logic changed
+set boundary_reach 6.0
 
 # the eco's repair reads the routed parasitics, but the nets that it reroutes move again: on the first slice with
 # boundary registers (slice-trial-6) the repair saw +5.4 ps where the routed result was -9.65 ps, and a buffer
