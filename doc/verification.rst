@@ -308,6 +308,9 @@ a credit allows it. Each run below also carries ``+hash_banks=4``.
    * - ``+test=reset_idle +seed=7``
      - resets of 16, 17, 23 and 40 cycles on an idle slice, each twice, the second time with a batch staged during it, then 14 pairs of minimum-length resets with ``rst_n`` high for 1 to 14 cycles between them, which cut the slice's own reset and its first link credits short at each cycle, each followed by a batch, then four resets with a stray beat and credits in the second cycle of ``rst_n`` low and the first cycle after the rise
      -
+   * - ``+test=release_order``
+     - the release sequence below twice, credits used at once: a one-vertex batch, a batch of one restart marker, a batch on one bank in beats of 1, 1, 2, 3 and 3 lanes that ends on key K, and a batch of one index and five copies of an index of K's entry (another index the first time, K itself the second)
+     -
 
 The replay sequences of ``reuse_conflict`` are directed. In the first, an
 older batch holds key 27 at position 1 and again in a beat whose other lanes
@@ -339,6 +342,17 @@ get no ``vret`` credit for a while, a batch of restart markers only, and a
 third batch with vertices. The second batch retires first, but the third
 uses the first batch's half of the vertex list, so the bench sends it only
 once the first batch has sent its last vertex, as the spine does.
+
+The ``release_order`` run holds the first batch's ``vret`` credit until the
+marker's codes have left, so the marker's batch is ready for release first.
+Its half must still wait for the older half. A slice that releases it first
+marks the wrong half as the oldest when the first batch is released, and the
+crossbar's guard then takes the fourth batch for the older one. The fourth
+batch's index of K's entry is granted the entry while K waits in the replay
+queue. K's replay then takes the entry back, the index misses again and gets
+a second slot, which the retirement check reports as a repeated vertex
+without a shared entry. The bench fails the run if the fourth batch's last
+index was sent after the third batch's last code.
 
 A tail batch of the ``allnew`` run opens with a beat that makes one, two or
 three new vertices (keys a a a a, a a a b or a a b c), and goes on with
@@ -399,8 +413,8 @@ Results
 ~~~~~~~
 
 The slice RTL with registered ports and credits, at ``HASH_BANKS`` of 4,
-passes all ten runs. The sign-off reports ``PASS`` for lock, design and
-bench, the bench check in 62 s, of which the simulation itself takes 0.15 s.
+passes all eleven runs. The sign-off reports ``PASS`` for lock, design and
+bench, the bench check in 80 s, of which the simulation itself takes 0.14 s.
 
 .. list-table::
    :header-rows: 1
@@ -530,10 +544,17 @@ errors seen. It is run with::
      - six phases of random draws, L2 behaviour and southern stalls, with random resets of either domain and background register accesses, of which a reset of the register port may drop the one in flight
    * - ``+test=scan_reset``
      - ``scan_mode`` at 1 and ``scan_enable`` at 0 from power-up, so both reset pins bypass their synchronisers: ``rst_n`` with 40 L2 beats owed, minimum-length resets in traffic, ``cfg_rst_n`` during register accesses and both together, each followed by an access, with the port outputs held off from the second edge of each reset
+   * - ``+test=arvalid_reset``
+     - four minimum-length resets of ``rst_n`` while a burst waits with ``l2_arready`` held at 0, the first 0.2 ns after a ``clk`` edge and the others at random points of the cycle, each followed by a draw
+   * - ``+test=register_reset_drop``
+     - a read of ``ID`` dropped by ``cfg_rst_n`` 50 to 2,100 ps after the edge that registers ``reg_req`` (12 trials at drifting clock phases) while the requester leaves a write of 0 to ``CTRL`` on its pins, and four writes of 1 to ``CTRL`` raised before ``rst_n`` and ``cfg_rst_n`` 10 ns apart, with ``reg_req`` lowered and a write of 0 left on the pins 7 ns into ``cfg_rst_n``, after ``rst_n`` has ended, each followed by a read of ``CTRL`` and a draw
 
 Each reset is tested alone and in mid-traffic, and each is followed by a
-draw and a register request in the first cycle after it ends. The ``clk``
-domain leaves reset in the third ``clk`` cycle after ``rst_n`` rises
+draw and a register request in the first cycle after it ends. In every run
+the bench fails on ``l2_arvalid`` high at a ``clk`` edge with ``rst_n`` low
+or just after ``rst_n`` rises, and each access away from resets must see
+``reg_ack`` rise and fall within the bounds of the Interface (Register port).
+The ``clk`` domain leaves reset in the third ``clk`` cycle after ``rst_n`` rises
 (Interface, Resets), and a draw offered from the rise is valid in every cycle
 from then on. A register request is raised only at a ``cfg_clk`` edge, so the
 idle resets of ``reset_clk`` start one ``clk`` cycle later against
@@ -587,9 +608,8 @@ The sustained workload prints the unit's rate and each slice's cycles per
 batch over the steady state (batches 16 to 233), and fails when a slice
 takes more than 40 cycles a batch, the specification's figure at four banks,
 because 32 would need more spine storage than four scan chains hold (Spine,
-section Storage sizes). All ten runs pass on the unit with registered slice
-ports and credits in the sign-off
-(``signoff run signoff/vru.toml -j 4 --only lock,design,bench,mutants``),
+section Storage sizes). All twelve runs pass in the sign-off
+(``signoff run signoff/vru.toml -j 4 --only lock,design,bench``, 529 s),
 which gave the figures below.
 With ``scan_reset`` the top reaches 100% of lines and branches in the
 coverage check, against 99.3% of branches without it. The two reset
@@ -673,6 +693,54 @@ the RTL in which the reset of the command queue's count is deleted. That copy
 leaves ``draw_ready`` unknown after reset, and the script passes only when
 the simulation fails. Icarus 13 reports every concatenation as unknown in
 ``$isunknown``, so the bench finds unknown bits with a reduction XOR.
+
+Scan shift simulation
+---------------------
+
+``tests/scan/run.sh`` shifts a pattern through every scan chain of a level's
+netlist in Icarus Verilog. ``make signoff`` runs it on the final database of
+each level (``8_final.odb``), after the tree, the route, hold repair and the
+eco have put their buffers on the scan paths. CI runs it on the placed slice.
+``SCAN_STAGE`` names the database, ``5_place`` by default.
+
+The netlist is written from the database without its tap, fill and decap
+cells, which have no model, and is simulated with the kit's cell models and
+the project's register-file models. The kit models only the regular threshold
+flavour, so a cell of another flavour instantiates its regular twin. The
+models have no delay, and where a flop's clock passes more tree buffers than
+that of the flop before it, the simulator's event order would decide which
+value it takes. Each flop therefore drives its output 1 ns after the clock
+edge. Hold on the shift paths is left to the sign-off timing of the shift
+mode.
+
+``scan_enable`` and ``scan_mode`` are held at 1 and both clocks run at
+100 MHz in phase. Each chain carries 0 except for a burst of 128
+pseudo-random bits of its own. The burst must come out after exactly the
+chain's length in the stitching report (``reports/5_scan_chains.txt``),
+inverted when the length is odd, and the output must be known from that
+clock on. At the top, chain 4k+4+j is chain j of slice k, and the 20 chains
+run through the top's netlist and the slice's netlist of the same stage.
+
+``tests/scan/run.sh --self-test`` writes the slice's netlist once more with
+the second flop of chain 1 on the scan input of the first, past any buffers
+between them, so that chain 1 is one flop short. It passes only when chain 1
+fails with the pattern one clock early and the other chains read as on the
+clean netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - result
+   * - slice, ``5_place.odb``
+     - 4 of 4 chains (1,168 to 1,170 flops), self-test rejects chain 1
+   * - slice, ``8_final.odb``
+     - 4 of 4 chains, self-test rejects chain 1 (its first link passes a
+       hold buffer)
+   * - top, ``8_final.odb``
+     - not run
+
+A simulation of the slice takes 10 to 35 s.
 
 Formal models
 -------------
