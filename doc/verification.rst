@@ -445,11 +445,12 @@ Mutants
 ~~~~~~~
 
 ``signoff run signoff/vru_slice.toml -j 4 --only lock,design,bench,mutants``
-catches 28 of the 30 mutants drawn over all modules (the bar is 26) and all
-20 of the control logic (the bar is 14), in 138 s, on the slice with
-registered ports and credits. One more mutant of each draw was proved
-equivalent by the sign-off and replaced. Two survive, and no sequence at the
-ports can tell either of them from the design.
+catches 29 of the 30 mutants drawn over all modules (the bar is 26) and all
+20 of the control logic (the bar is 14), in 162 s. One more mutant of each
+draw was proved equivalent by the sign-off and replaced. The first mutant
+below survives this draw. The second survived an earlier draw on the slice
+and survives the top's draw. No sequence at the ports can tell either of
+them from the design.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +639,9 @@ Mutants of the top
 
 ``signoff run signoff/vru.toml -j 4 --only lock,design,bench,mutants``
 catches 29 of the 30 mutants drawn over all modules (the bar is 26) and 19
-of the 20 of the control logic (the bar is 14), in 834 s. The run before the
+of the 20 of the control logic (the bar is 14), in 1,060 s. It set aside
+27 mutants of RAM idle pins, unused reads, word order or scan mode by its own
+rule and drew others in their place. The run before the
 lone-vertex batches and the second guard draw were added left five
 survivors, of which three are now answered. One of them was proved
 equivalent by the sign-off and replaced by another mutant of the draw.
