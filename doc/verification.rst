@@ -735,13 +735,13 @@ clean netlist.
 
    * - database
      - result
-   * - slice, ``5_place.odb``
+   * - slice, ``5_place.odb`` (CI)
      - 4 of 4 chains (1,168 to 1,170 flops), self-test rejects chain 1
-   * - slice, ``8_final.odb``
+   * - slice, ``8_final.odb`` (``slice-route-7``)
      - 4 of 4 chains, self-test rejects chain 1 (its first link passes a
        hold buffer)
-   * - top, ``8_final.odb``
-     - not run
+   * - top, ``8_final.odb`` (``top-eco-17a``)
+     - TOP_SCAN_RESULT
 
 A simulation of the slice takes 10 to 35 s.
 

@@ -591,6 +591,26 @@ an estimate.
      - not routed
      - 59,869
      - The beat registers' channels
+   * - ``slice-trial-7``
+     - slice, release term and clock latency
+     - final (``THREADS=8``), not kept
+     -
+     -
+     -
+     - 0
+     - 0
+     - 10,368
+     - Release order, resets and the slice's clock latency
+   * - ``slice-route-7``
+     - slice, as ``slice-trial-7`` with boundary registers drawn to 6 um
+     - final and sign-off (``THREADS=8``, two eco rounds)
+     - -19.4
+     - -19.4
+     - +5.3
+     - 0
+     - 0
+     - 10,368
+     - Release order, resets and the slice's clock latency
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).
@@ -611,3 +631,4 @@ committed.
    slice-route
    top-route
    boundary
+   release-and-resets
