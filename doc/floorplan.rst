@@ -91,9 +91,11 @@ between the pairs is 102.528 - 90.840 = 11.69 um high.
 
 The registers on the slice ports are held to the distances given in
 Specification, Floorplan. After global placement ``flow/boundary.tcl`` draws
-each of them to within 7 um of its pin, along the line to where the placer
-put it, and the floorplan check (``scripts/check_floorplan.tcl``) measures
-them at both levels. The first attempt of ``slice-trial-6`` moved them onto
+each of them to within 6 um of its pin in the slice and 7 um at the top,
+along the line to where the placer put it, and the floorplan check
+(``scripts/check_floorplan.tcl``) measures them at both levels. Legalisation
+moves some of them by up to 3.5 um more, which at 7 um took three slice
+registers past 10 um (``slice-trial-7``). The first attempt of ``slice-trial-6`` moved them onto
 the pins themselves, which packed about 330 registers into a band 4 um wide
 along the pin edge, and global routing stopped there with congestion.
 
