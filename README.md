@@ -13,35 +13,33 @@ built in the ASAP7 PDK at 1.0 GHz at the slow corner.
 The design is **not signed off**. Every slice port is registered on both
 sides, with credits on the slice interfaces, the links read straight from the
 return buffer, and the spine's buffers sized to its scan budget (the revision
-of the specification and its design review). The slice with boundary
-registers is routed to GDS (`slice-route-6`, 115.668 x 89.64 um) and passes
-the sign-off command (SIGNOFF PASS, 28 checks, setup +16.8 ps, hold +5.1 ps,
-recorded in `runs/signoff.csv`, repeated on the latest build). The top on
-that slice (309.496 x 193.44 um, 1.60 to 1, spine 76 um) now routes clean
-(`top-route-15`, no router marker after eight rounds, since the cells at the
-top's ports are drawn to 20 um of their pins with room between them) and its
-eco routes clean too (`top-eco-15a`). The sign-off command passes that
-database on every check but slack and clocks. Seven port registers on one
-early leaf of the register tree stand 50.9 ps from the mean arrival against
-50 at SS, and setup misses by 15.7 ps at SS on one
-input path (`vtx_ready`), and hold by 9.3 ps at FF on 105 endpoints (99 beat
-registers behind `l2_rdata` and six shift paths of one command queue entry)
-and by 2.2 ps at TT on two `l2_rdata` inputs. Flat timing
-of the same databases gives setup -25.4 ps at SS, hold -9.3 ps at FF, a clock
-spread of 121.2 ps at SS against 100, and a mean arrival at the unit's port
-registers of 469.5, 348.7 and 282.2 ps against the 545, 408 and 335 ps that
-the integration notes still give. The rebudget of the slice ports, which
-needs the closed unit, has not been made. The unit retires a batch in
-36.00 cycles on each slice, within the 40 that the requirements give at four
-hash banks, because 32 would need more spine storage than four chains hold.
-Each miss stands in `signoff/pending` with its figure. The specification and
-the other documents are in `doc/` (reStructuredText, starting at
-`doc/index.rst`), and the run records in `runs/`.
+of the specification and its design review). The slice was laid out again
+with the release-order mend and its 220 ps clock latency (`slice-route-7`,
+115.668 x 89.64 um). The sign-off command passes it on every check but slack
+(SIGNOFF OPEN): setup misses by 19.4 ps at SS on one endpoint
+(`link_ready`), hold is +5.3 ps. Its clk insertion is 309.3 ps at SS against
+the slice's 300 ps share. Both misses come from the heavier route of the clk
+net to the clock gate's root buffer (Run records, Release order, resets and
+the slice's clock latency). The top with the spine's reset mends has not yet been signed off on this
+slice. Its last sign-off run (`top-eco-15a`, on `slice-route-6` and the RTL
+before the mends) passed every check but slack (setup -15.7 ps at SS, hold
+-9.3 ps at FF) and clocks (port skew 50.9 ps against 50), and flat timing of
+that unit gave setup -25.4 ps and a clock spread of 121.2 ps at SS. The
+rebudget of the slice ports, which needs the closed unit, has not been made.
+The unit retires a batch in 36.00 cycles on each slice, within the 40 that
+the requirements give at four hash banks, because 32 would need more spine
+storage than four chains hold. Each miss stands in `signoff/pending` with its
+figure. The specification and the other documents are in `doc/`
+(reStructuredText, starting at `doc/index.rst`), and the run records in
+`runs/`.
 
 RTL freeze is declared at commit 676dfd9. Coverage at that commit is 100% of
 lines and branches at both levels by the sign-off command's coverage check
 (`cov-top`, `cov-slice`). A later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The release order of the slice's batch halves,
+`l2_arvalid` during `rst_n` and the register port's fields under `cfg_rst_n`
+were changed after it, each on a testbench run that failed before the change
+(`release_order`, `arvalid_reset`, `register_reset_drop`).
 
 ## Targets and results
 
@@ -50,24 +48,24 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice +16.8 ps setup at SS, +5.1 ps hold at FF (sign-off); top -15.7 ps setup at SS (one input path), -9.3 ps hold at FF (105 endpoints, 99 of them behind `l2_rdata`), -2.2 ps at TT (sign-off); flat -25.4 ps setup at SS, -9.3 ps hold at FF | `slice-route-6`, `top-eco-15a` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice -19.4 ps setup at SS (one endpoint), +5.3 ps hold at FF (sign-off); top -15.7 ps setup at SS (one input path), -9.3 ps hold at FF (105 endpoints, 99 of them behind `l2_rdata`), -2.2 ps at TT (sign-off); flat -25.4 ps setup at SS, -9.3 ps hold at FF | `slice-route-7`, `top-eco-15a` |
 | slice batch time, strip-ordered list | at most 32 cycles alone; 40 in the unit at 4 banks | 24.00 cycles (slice bench); 36.00 on every slice in the unit | slice bench `workload`; unit bench `workload` (`fn-top`) |
 | unit rate | about 12 indices a cycle at 32 cycles a batch | 10.67 | unit bench `workload` (`fn-top`) |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8, first design) | `slice-synth-hb4`, `slice-synth-hb8` |
-| cells | slice about 24,000, spine about 16,000 | slice 27,763, spine 43,412 after synthesis | `slice-route-6`, `top-trial-10` |
-| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 1,168 to 1,170; spine 1,901 to 1,940 | `slice-route-6`, `top-route-15` placement |
-| scan shift | every chain shifts at its stitched length | slice 4 of 4; unit 20 of 20 | `slice-route-6`, `top-eco-15a` |
-| slice utilization | 54% within 2 points, routed | 55.65% | `slice-route-6` |
-| outline | slice about 1.3:1 and at most 10,400 um2, unit about 1.6:1 and at most 60,000 um2 | slice 115.668 x 89.64 um (10,368.5 um2, 1.29:1), unit 309.496 x 193.44 um (59,869 um2, 1.60:1, spine 76 um) | `slice-route-6`, `top-route-15` |
+| cells | slice about 24,000, spine about 16,000 | slice 27,654, spine 43,412 after synthesis | `slice-route-7`, `top-trial-10` |
+| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 1,168 to 1,170; spine 1,901 to 1,940 | `slice-route-7` final, `top-route-15` placement |
+| scan shift | every chain shifts at its stitched length | slice 4 of 4 on its final database; unit 20 of 20 on `top-eco-15a`'s placed database | `slice-route-7` final, `top-eco-15a` |
+| slice utilization | 54% within 2 points, routed | 55.46% | `slice-route-7` |
+| outline | slice about 1.3:1 and at most 10,400 um2, unit about 1.6:1 and at most 60,000 um2 | slice 115.668 x 89.64 um (10,368.5 um2, 1.29:1), unit 309.496 x 193.44 um (59,869 um2, 1.60:1, spine 76 um) | `slice-route-7`, `top-route-15` |
 | channels between slices | at most 12 um | 11.69 um | `top-route-15` placement |
 | keep-out | 25 x 30 um, no cells, no M1 to M6 | held (floorplan check) | `top-route-15` placement |
-| boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um; top 1,220 pins within 20 um (floorplan check) | `slice-route-6`, `top-route-15` placement |
+| boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um on the final database; top 1,220 pins within 20 um (floorplan check) | `slice-route-7`, `top-route-15` placement |
 | I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; rebudget not yet made; every slice boundary path has slack (setup +118.3 ps, hold +11.5 ps at the worst) but `rst_n` (419.2 ps), the scan ports and the minimum of eight functional port groups (by up to 40.6 ps) miss the first budget | `top-eco-15a` flat timing |
-| SLVT share | at most 35% a level | slice 0%, top 0% | `slice-route-6`, `top-eco-15a` |
-| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 291.6 ps insertion, 63.7 ps skew at SS; flat: latest 561.6 ps, spread 121.2 ps at SS, 99.1 at TT, 92.0 at FF | `slice-route-6`, `top-eco-15a` flat timing |
-| static IR drop | 1% slice, 2% top | slice 0.87%, top 1.07% | `slice-route-6`, `top-eco-15a` |
+| SLVT share | at most 35% a level | slice 0%, top 0% | `slice-route-7`, `top-eco-15a` |
+| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 309.3 ps insertion (over its share), 68.5 ps skew at SS; flat (on `slice-route-6`): latest 561.6 ps, spread 121.2 ps at SS, 99.1 at TT, 92.0 at FF | `slice-route-7`, `top-eco-15a` flat timing |
+| static IR drop | 1% slice, 2% top | slice 0.88%, top 1.07% | `slice-route-7`, `top-eco-15a` |
 | coverage | 90% of lines and branches a level | 100% lines and branches at both levels | `cov-top`, `cov-slice` at 676dfd9 |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 checks); top 27 checks pass, slack and clocks fail | `slice-route-6`, `top-eco-15a` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN (27 checks pass, slack listed); top 27 checks pass, slack and clocks fail | `slice-route-7`, `top-eco-15a` |
 
 Open misses stand in `signoff/pending` with their figures.
 
