@@ -398,7 +398,8 @@ if {![regexp -line {^\s*set_clock_latency\s+-source\s+([0-9.]+)\s+\[get_clocks c
   stop "$slice_sdc: no source latency of clk"
 }
 
-# the top's share of the tree at each slice's clock pin, read at the cells that the pin drives inside
+# the top's share of the tree at each slice's clock pin, read at the nearest cell that the pin drives inside,
+# since the net also runs on to the clock gate's tree at the slice's centre
 set channel [open $out/slice_clocks.tsv w]
 puts $channel "corner\tinstance\tbudget_ps\tearly_ps\tlate_ps"
 foreach instance $instances {
@@ -414,7 +415,7 @@ foreach instance $instances {
       set early $value
     }
     set value [figure $load arrival_max_rise]
-    if {$value ne "" && ($late eq "" || $value > $late)} {
+    if {$value ne "" && ($late eq "" || $value < $late)} {
       set late $value
     }
   }
