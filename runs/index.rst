@@ -611,6 +611,26 @@ an estimate.
      - 0
      - 10,368
      - Release order, resets and the slice's clock latency
+   * - ``top-route-17``
+     - top, the spine's reset mends, on ``slice-route-7``
+     - route (``THREADS=14``, placement at 8)
+     - -46.1 (global route)
+     - -1,450.6
+     - -35.3 (both corners in one session)
+     - 0
+     - 1 marker
+     - 59,869
+     - Release order, resets and the slice's clock latency
+   * - ``top-eco-17a``
+     - top, eco on ``top-route-17``
+     - final and sign-off (``THREADS=14``, two eco rounds)
+     - -9.5
+     - -14.7
+     - -20.0
+     - 0
+     - 0
+     - 59,869
+     - Release order, resets and the slice's clock latency
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).

@@ -120,3 +120,160 @@ The other checks pass on the final database:
   chains of 1,170, 1,170, 1,170 and 1,168 flops as stitched;
 * scan shift at ``8_final``: all four chains, and the self-test's chain 1 one
   flop short fails.
+
+``top-route-17`` and ``top-eco-17a``: the top on ``slice-route-7``
+------------------------------------------------------------------
+
+The top with the spine's two reset mends was built from synthesis on
+``slice-route-7``'s views, with the tree stage and the clock balance reading
+the slice's registers 240.8 to 309.3 ps after its clock pin, as that view
+gives. The register files' clock buffers hang on one ``BUFx24`` (commit
+618175c), which had been judged at global route only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+   * - placement (ideal clocks)
+     - -17.2 / -37.4
+     - -25.5 (421 endpoints)
+   * - tree, before its repair
+     - -170.4 / -4,374.5
+     - -70.8
+   * - tree
+     - -16.5 / -37.4
+     - -13.4 (254)
+   * - global route, before repair
+     - -45.8 / -1,116.5
+     - -33.2 (543)
+   * - global route, after repair
+     - -46.1 / -1,450.6
+     - -35.3 (509)
+   * - eco, extracted, before repair
+     - -70.0
+     - -17.3
+   * - eco, first round (repair estimate)
+     - -12.2 at ``u_vertex.launch_known``
+     - -11.2 at ``beat_data[454]``
+   * - eco, second round, extracted (threshold swaps on 3 cells)
+     - -9.7
+     - -18.8
+
+The route stage left one marker on M6 after 18 rounds (3,570 s, 23.8 GB, with
+the slice's sign-off beside it). The eco's clock balance found four leaf
+buffers of the register tree slewing at 54.5 to 73.1 ps and made them
+``BUFx24``, and put buffers ahead of three early branches:
+
+.. code-block:: text
+
+   clock balance: clk before, 442.3 to 532.2 ps, steps drivers, early
+   clock balance: clk after, 448.8 to 538.1 ps without the changed nets' wires; 4 drivers changed, 0 gates changed, 0 inputs moved, 3 buffers put in
+   after the repairs on this copy: setup -12.2 ps, hold -11.2 ps, slew misses 2 (changed nets estimated)
+   repair by difference: 93 cells added, 705 changed, 0 removed (182701 filler cells out), 49001 nets compared, 660 nets to route again (567 had wires)
+
+The full reroute went from 31,983 violations to 7,911, 6,846, 485, 131, 39,
+3, 1, 1 and 0 in ten rounds (first round 3,026 s in all). The register
+files' read data, which started ``top-eco-15a`` at -116.1 ps, no longer
+lead: the worst before repair is again the ``vtx_ready`` input path into
+``launch_known``.
+
+The sign-off command (``signoff run signoff/vru.toml -j 10 --record``) gives
+SIGNOFF OPEN: 26 checks pass, among them DRC, LVS, crossings (with the
+register port's new qualified fields), equivalence, bench (all twelve runs),
+IR drop (1.07%, 2% allowed), mutants (96.7%) and port skew (38.5 ps against
+50, where ``top-eco-15a`` missed at 50.9). Slack and clocks fail on misses
+listed in ``signoff/pending``, and levels on the slice's open slack:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.009493 ns (at least 0), vtx_ready to u_spine.u_vertex.launch_known$_SDFF_PN0_/D; 2 of 16639 endpoints miss
+   fail hold/func/SS: -0.009136 ns (at least 0), l2_rdata[435] to u_spine.u_return.beat_data[435]$_DFF_P_/D; 17 of 16632 endpoints miss
+   fail hold/func/TT: -0.013914 ns (at least 0), l2_rdata[435] to u_spine.u_return.beat_data[435]$_DFF_P_/D; 83 of 16632 endpoints miss
+   fail hold/func/FF: -0.019953 ns (at least 0), l2_rdata[454] to u_spine.u_return.beat_data[454]$_DFF_P_/D; 324 of 16632 endpoints miss
+   fail slew/func/TT: 75.668 ps (at most 60), u_spine.u_register_port.reg_rdata[5]$_SDFFE_PN0P_/CLK; 7 of 7653 pins over
+
+Setup improved from -15.7 to -9.5 ps, and the six shift paths of the command
+queue that missed hold in ``top-eco-15a`` pass. Every hold miss is now a beat
+register behind ``l2_rdata``, whose nets hold repair leaves to their port
+buffers, and there are more of them (324 at FF against 99), because the tree
+clocks those registers later against the mean than before. The clock slew
+miss is on the ``cfg_clk`` tree at the register port's read data registers;
+its cause was not traced in this run. The ``rst_n`` to ``l2_arvalid`` path
+has 270.9 ps of its 450 ps left at the eco's extraction.
+
+Flat timing of ``top-eco-17a`` with ``slice-route-7`` (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup WNS
+     - -32.7 ps (``vtx_ready`` to ``launch_known``)
+     -
+     -
+   * - hold WNS
+     - +12.9 ps
+     - +6.9 ps
+     - +2.0 ps
+   * - clk arrival spread (at most 100 ps)
+     - 115.3 ps
+     - 99.2 ps
+     - 90.6 ps
+   * - latest clk arrival (at most 595 ps at SS)
+     - 565.1 ps
+     - 
+     - 
+   * - mean arrival at the unit's port registers
+     - 478.2 ps
+     - 354.5 ps
+     - 286.6 ps
+   * - arrival at the slices' clock pins
+     - 222.6 to 234.2 ps
+     - 167.2 to 178.8 ps
+     - 137.3 to 149.2 ps
+
+Five setup paths miss at SS: ``vtx_ready`` into ``launch_known`` (-32.7 ps)
+and ``launch_vertex`` (-28.4 ps), ``draw_valid`` into the clock gate of
+command queue entry 1 (-16.3 ps), and ``link_ready`` inside the SW and SE
+slices (-16.3 and -16.2 ps), the slice's own miss in those contexts. Every
+path through a slice pin has slack (setup +109.5 ps, hold +18.5 ps at the
+worst). The port budget check still fails the first budget on the minimum
+delay of ``link_valid``, ``sret_ready``, ``vret_ready``, ``link_data`` and
+``vret_data`` at FF and on the scan ports in ``func``, as on the unit before.
+
+The latest arrival at the four slice clock pins is 234.2 ps at SS
+(``u_slice_ne``), read at the nearest cell behind each pin, against the
+220 ps of the slice constraint set. ``scripts/rebudget.sh`` writes the
+latency's row (220 to 235 ps) and then stops on ``scan_in``, whose earliest
+actual outside (-7.3 ps at FF) lies below the earliest that the slice can
+take (-6.7 ps), so no rebudget was made. The unit must close first.
+
+The top's own checks on ``top-eco-17a``'s final database pass:
+
+* floorplan check at ``8_final``: every item, and all 20 chains at their
+  stitched lengths (spine 1,901 to 1,946 flops);
+* scan shift at ``8_final``: 20 of 20 chains, in 324 s of simulation;
+* routed check: SLVT 0 of 46,981 cells, ``clk`` insertion 481.3 ps at SS
+  within the top, ``cfg_clk`` 151.9 ps;
+* hand-off check: every view read back.
+
+The picture ``runs/vru_route_17.png`` is drawn from this run's GDS
+(``klayout -b -r scripts/layout_picture.py -rd gds=build/vru/8_final.gds -rd
+out=runs/vru_route_17.png -rd width=900``).
+
+Next
+----
+
+* Slice: a buffer on the ``clk`` net ahead of the clock gate's root, or the
+  gate nearer the pin, so that ``link_ready`` and the 300 ps insertion share
+  close; then the top again on the new views.
+* Top: the ``l2_rdata`` hold at the beat registers (hold buffers where the
+  channels now have room, or a stronger hold cell), a later clock for
+  ``launch_known``'s leaf, and the ``cfg_clk`` slew at the register port.
+* Then the rebudget of the slice ports and of the clock latency, and the
+  integration notes' arrivals.

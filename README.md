@@ -8,7 +8,7 @@ hashed table and gives every unique vertex a slot. The spine returns each
 batch's vertex list and connectivity in order on its south edge. The unit is
 built in the ASAP7 PDK at 1.0 GHz at the slow corner.
 
-![routed unit after its eco (top-eco-15a on top-route-15), 309.5 x 193.4 um: four slices, the 76 um spine with the return buffer's eight register files at its north end, the keep-out south of centre and the west pins of the draw command and register port](runs/vru_route_15.png)
+![routed unit after its eco (top-eco-17a on top-route-17), 309.5 x 193.4 um: four slices, the 76 um spine with the return buffer's eight register files at its north end, the keep-out south of centre and the west pins of the draw command and register port](runs/vru_route_17.png)
 
 The design is **not signed off**. Every slice port is registered on both
 sides, with credits on the slice interfaces, the links read straight from the
@@ -20,12 +20,22 @@ with the release-order mend and its 220 ps clock latency (`slice-route-7`,
 (`link_ready`), hold is +5.3 ps. Its clk insertion is 309.3 ps at SS against
 the slice's 300 ps share. Both misses come from the heavier route of the clk
 net to the clock gate's root buffer (Run records, Release order, resets and
-the slice's clock latency). The top with the spine's reset mends has not yet been signed off on this
-slice. Its last sign-off run (`top-eco-15a`, on `slice-route-6` and the RTL
-before the mends) passed every check but slack (setup -15.7 ps at SS, hold
--9.3 ps at FF) and clocks (port skew 50.9 ps against 50), and flat timing of
-that unit gave setup -25.4 ps and a clock spread of 121.2 ps at SS. The
-rebudget of the slice ports, which needs the closed unit, has not been made.
+the slice's clock latency). The top with the spine's reset mends was laid
+out again on this slice (`top-route-17`, eco `top-eco-17a`, 309.496 x
+193.44 um, 1.60 to 1, spine 76 um). The sign-off command passes it on every
+check but slack, clocks and levels (SIGNOFF OPEN, every miss listed): setup
+misses by 9.5 ps at SS on two paths into the vertex launch registers (from
+`vtx_ready` and from the fetch),
+hold misses by up to 20.0 ps at FF on 324 beat registers behind `l2_rdata`,
+and seven `cfg_clk` pins slew at 75.7 ps at TT against 60. Flat timing of the
+two final databases gives setup -32.7 ps at SS, hold +2.0 ps or better, a
+clock spread of 115.3 ps at SS against 100, and a mean arrival at the unit's
+port registers of 478.2, 354.5 and 286.6 ps against the 545, 408 and 335 ps
+that the integration notes still give. The slices' clock pins are reached at
+up to 234.2 ps at SS against the slice set's 220 ps. The rebudget of the
+slice ports, which needs the closed unit, has not been made. The steps of
+`make signoff` were run one by one on these builds, not as one run from a
+clean checkout.
 The unit retires a batch in 36.00 cycles on each slice, within the 40 that
 the requirements give at four hash banks, because 32 would need more spine
 storage than four chains hold. Each miss stands in `signoff/pending` with its
@@ -48,24 +58,24 @@ estimates. Placement figures have ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner | 1.0 GHz, no negative slack routed | slice -19.4 ps setup at SS (one endpoint), +5.3 ps hold at FF (sign-off); top -15.7 ps setup at SS (one input path), -9.3 ps hold at FF (105 endpoints, 99 of them behind `l2_rdata`), -2.2 ps at TT (sign-off); flat -25.4 ps setup at SS, -9.3 ps hold at FF | `slice-route-7`, `top-eco-15a` |
+| clock, slow corner | 1.0 GHz, no negative slack routed | slice -19.4 ps setup at SS (one endpoint), +5.3 ps hold at FF (sign-off); top -9.5 ps setup at SS (two paths), -20.0 ps hold at FF (324 beat registers behind `l2_rdata`), -13.9 ps at TT, -9.1 ps at SS (sign-off); flat -32.7 ps setup at SS, +2.0 ps hold at FF | `slice-route-7`, `top-eco-17a` |
 | slice batch time, strip-ordered list | at most 32 cycles alone; 40 in the unit at 4 banks | 24.00 cycles (slice bench); 36.00 on every slice in the unit | slice bench `workload`; unit bench `workload` (`fn-top`) |
 | unit rate | about 12 indices a cycle at 32 cycles a batch | 10.67 | unit bench `workload` (`fn-top`) |
 | `HASH_BANKS` | 4 to 8, nearest 24,000 cells a slice | 4 (25,434 cells; 29,505 at 8, first design) | `slice-synth-hb4`, `slice-synth-hb8` |
 | cells | slice about 24,000, spine about 16,000 | slice 27,654, spine 43,412 after synthesis | `slice-route-7`, `top-trial-10` |
-| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 1,168 to 1,170; spine 1,901 to 1,940 | `slice-route-7` final, `top-route-15` placement |
-| scan shift | every chain shifts at its stitched length | slice 4 of 4 on its final database; unit 20 of 20 on `top-eco-15a`'s placed database | `slice-route-7` final, `top-eco-15a` |
+| scan chains | four a slice and four in the spine, under 2,000 flops each | slice 1,168 to 1,170; spine 1,901 to 1,946 | `slice-route-7`, `top-eco-17a` final databases |
+| scan shift | every chain shifts at its stitched length | slice 4 of 4, unit 20 of 20, each on its final database | `slice-route-7`, `top-eco-17a` (`make scan-sim SCAN_STAGE=8_final`, as `make signoff` runs it) |
 | slice utilization | 54% within 2 points, routed | 55.46% | `slice-route-7` |
-| outline | slice about 1.3:1 and at most 10,400 um2, unit about 1.6:1 and at most 60,000 um2 | slice 115.668 x 89.64 um (10,368.5 um2, 1.29:1), unit 309.496 x 193.44 um (59,869 um2, 1.60:1, spine 76 um) | `slice-route-7`, `top-route-15` |
-| channels between slices | at most 12 um | 11.69 um | `top-route-15` placement |
-| keep-out | 25 x 30 um, no cells, no M1 to M6 | held (floorplan check) | `top-route-15` placement |
-| boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um on the final database; top 1,220 pins within 20 um (floorplan check) | `slice-route-7`, `top-route-15` placement |
-| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; rebudget not yet made; every slice boundary path has slack (setup +118.3 ps, hold +11.5 ps at the worst) but `rst_n` (419.2 ps), the scan ports and the minimum of eight functional port groups (by up to 40.6 ps) miss the first budget | `top-eco-15a` flat timing |
-| SLVT share | at most 35% a level | slice 0%, top 0% | `slice-route-7`, `top-eco-15a` |
-| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 309.3 ps insertion (over its share), 68.5 ps skew at SS; flat (on `slice-route-6`): latest 561.6 ps, spread 121.2 ps at SS, 99.1 at TT, 92.0 at FF | `slice-route-7`, `top-eco-15a` flat timing |
-| static IR drop | 1% slice, 2% top | slice 0.88%, top 1.07% | `slice-route-7`, `top-eco-15a` |
+| outline | slice about 1.3:1 and at most 10,400 um2, unit about 1.6:1 and at most 60,000 um2 | slice 115.668 x 89.64 um (10,368.5 um2, 1.29:1), unit 309.496 x 193.44 um (59,869 um2, 1.60:1, spine 76 um) | `slice-route-7`, `top-route-17` |
+| channels between slices | at most 12 um | 11.69 um | `top-eco-17a` (floorplan check) |
+| keep-out | 25 x 30 um, no cells, no M1 to M6 | held (floorplan check) | `top-eco-17a` |
+| boundary registers | every slice port registered beside its pin on both sides | slice 334 pins within 10 um; top's slice pins within 20 um (floorplan check on the final databases) | `slice-route-7`, `top-eco-17a` |
+| I/O budgets | L2 550 ps, draw 400 ps, south 450 ps, register port 2.0 ns; slice ports 400 ps | in the SDC from the mean clock arrival; rebudget not yet made; every slice boundary path has slack (setup +109.5 ps, hold +18.5 ps at the worst) but the scan ports in `func` and the minimum of five functional port groups at FF (by up to 38.0 ps) miss the first budget; slice clock latency 220 ps in the set, 234.2 ps measured | `top-eco-17a` flat timing |
+| SLVT share | at most 35% a level | slice 0%, top 0% | `slice-route-7`, `top-eco-17a` |
+| skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 309.3 ps insertion (over its share), 68.5 ps skew at SS; flat: latest 565.1 ps, spread 115.3 ps at SS, 99.2 at TT, 90.6 at FF | `slice-route-7`, `top-eco-17a` flat timing |
+| static IR drop | 1% slice, 2% top | slice 0.88%, top 1.07% | `slice-route-7`, `top-eco-17a` |
 | coverage | 90% of lines and branches a level | 100% lines and branches at both levels | `cov-top`, `cov-slice` at 676dfd9 |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN (27 checks pass, slack listed); top 27 checks pass, slack and clocks fail | `slice-route-7`, `top-eco-15a` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN (27 checks pass, slack listed); top SIGNOFF OPEN (26 pass; slack, clocks and levels listed) | `slice-route-7`, `top-eco-17a` |
 
 Open misses stand in `signoff/pending` with their figures.
 
