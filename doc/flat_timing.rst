@@ -99,6 +99,14 @@ earliest limit. ``scripts/rebudget.sh`` splits the room between the worst
 actual and the limit of each port evenly, rounded down to 5 ps, and writes
 the result as a table.
 
+The slice constraint set also gives the clock latency at the slice's clock
+pin. Each session reads the arrival of ``clk`` at the nearest cell behind
+each of the four clock pins, since the pin's net also runs on to the clock
+gate's tree at the slice's centre, and stops when the slice constraints give
+no source latency. ``scripts/rebudget.sh`` writes the latest of those
+arrivals over the four instances and all corners, rounded to 5 ps, as the new
+latency.
+
 Outputs
 -------
 
@@ -123,6 +131,9 @@ Outputs
      - every slice pin of every instance at that corner
    * - ``port_budgets.tsv``, ``port_budgets.txt``
      - budget against worst actual for each slice port
+   * - ``CORNER/slice_clocks.tsv``, ``slice_clocks.tsv``
+     - arrival of ``clk`` at each slice's clock pin against the slice
+       constraint set's latency
 
 The run exits with 0 when every check passes, 1 when a limit is violated and
 2 when a corner did not run to its end.
@@ -131,10 +142,11 @@ Self-test
 ---------
 
 The self-test runs the check at SS on its normal inputs, which must run to
-the end and table every slice port, and then on three bad inputs: a slice
-budget set 5 ps inside the worst actual of a port that meets both its
-budgets, a missing slice SPEF, and a slice SPEF cut after its first net. The
-first must fail on that port and the other two must stop the session.
+the end, table every slice port and read the four slice clock pins, and
+then on four bad inputs: a slice budget set 5 ps inside the worst actual of a
+port that meets both its budgets, slice constraints without the clock
+latency, a missing slice SPEF, and a slice SPEF cut after its first net. The
+first must fail on that port and the other three must stop the session.
 
 Not covered
 -----------
