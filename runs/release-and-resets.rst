@@ -260,7 +260,10 @@ The top's own checks on ``top-eco-17a``'s final database pass:
 * scan shift at ``8_final``: 20 of 20 chains, in 324 s of simulation;
 * routed check: SLVT 0 of 46,981 cells, ``clk`` insertion 481.3 ps at SS
   within the top, ``cfg_clk`` 151.9 ps;
-* hand-off check: every view read back.
+* hand-off check: every view read back;
+* flat timing's self-test (``make flat-timing-test``): the good input runs to
+  its end, and all four bad inputs are rejected, among them slice
+  constraints without the clock latency (exit status 2).
 
 The picture ``runs/vru_route_17.png`` is drawn from this run's GDS
 (``klayout -b -r scripts/layout_picture.py -rd gds=build/vru/8_final.gds -rd
