@@ -558,10 +558,13 @@ the beat has no lane or end field. A bank conflict is two different indices
 on one bank in the same crossbar cycle, or an index that the guard against
 the older batch turns away (Slice, Crossbar and replay queue). A key conflict
 is two lanes with the same index in that cycle, which share one lookup. When
-no index of a code beat, and no index ahead of it in the slice, met a bank
-conflict, the beat's codes are on ``sret_data`` within 8 cycles of the link
-transfer, at the pin, of the last position of the beat, provided the slice
-holds an ``sret`` credit. Key conflicts do not change the bound.
+no index has met a bank conflict since the slice last held no index, a code
+beat's codes are on ``sret_data`` within 8 cycles of the link transfer, at
+the pin, of its last position, provided that in every cycle since that
+transfer the slice has held an ``sret`` credit that it can use (Credits). Key
+conflicts do not change the bound. The slice issues four lanes a cycle, as
+many as the link brings, so the cycles that a bank conflict costs are made up
+only once the slice runs empty, and every later beat is late until then.
 
 Vertex return
 ~~~~~~~~~~~~~
@@ -597,8 +600,10 @@ receiver (the slice on the link, the spine on ``sret`` and ``vret``) drives
 ``ready`` high for one cycle for every credit that it returns, and a credit is
 room for one beat. The sender counts the credits it has received less the
 beats it has sent. It may drive ``valid`` high in a cycle only while that
-count, as it stood at the end of the previous cycle, is above zero. Every
-cycle with ``valid`` high is a transfer and takes one credit. ``ready`` never
+count, as it stood at the end of the previous cycle, is above zero. The
+slice counts a returned ``sret`` or ``vret`` credit from the second cycle
+after its return, one cycle later than this rule allows. Every cycle with
+``valid`` high is a transfer and takes one credit. ``ready`` never
 stalls a beat, and ``valid`` is never held waiting for ``ready``.
 
 .. list-table::

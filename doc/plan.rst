@@ -206,10 +206,9 @@ for every beat that its credits allow, so its buffer covers the credit loop.
        first entry, pool entry
      - shared vertex pool of six beats in the spine
 
-A code beat that meets no bank conflict has its codes on ``sret_data``
-seven cycles after the link transfer of its last position, against the limit
-of 8 that the Interface document gives, with both conflicts and the scope of
-the bound, under Slot return. The count starts at that position because a code beat
+In the case that the Interface document bounds under Slot return, a code
+beat has its codes on ``sret_data`` seven cycles after the link transfer of
+its last position, against the limit of 8. The count starts at that position because a code beat
 whose four positions come in two link beats waits for the second.
 
 The spine sends the first beat of a batch to a slice only once the slice has
@@ -272,8 +271,8 @@ so the slice holds two batches and starts the next batch while the last one
 finishes. The reference model estimates the same figures cycle by cycle, and
 the slice testbench measures them.
 
-A code beat that meets no bank conflict leaves the slice within 8 cycles of
-the link transfer of its last position (Interface, Slot return).
+The slice's latency bound for code beats, with its scope, is in the
+Interface document under Slot return.
 
 Unit rate
 ~~~~~~~~~
@@ -901,7 +900,8 @@ Targets
      - ``signoff`` goals (``bench_batch_cycles`` of the slice testbench)
    * - slice latency without bank conflicts
      - code beat on ``sret_data`` within 8 cycles of the link transfer of its
-       last position (Interface, Slot return)
+       last position, in the case and with the credits that Interface, Slot
+       return gives
      - ``signoff`` bench (slice testbench)
    * - unit rate
      - recorded, about 12 indices a cycle derived

@@ -43,11 +43,10 @@ Units
 Pipeline
 --------
 
-An index moves through seven stages. A code beat that meets no bank conflict
-has its codes on ``sret_data`` seven cycles after the link transfer, at the
-pins, of its last position, provided the slice holds an ``sret`` credit. The
-limit, with both conflicts and its scope, is in the Interface document under
-Slot return.
+An index moves through seven stages. In the case that the Interface document
+bounds under Slot return, a code beat has its codes on ``sret_data`` seven
+cycles after the link transfer, at the pins, of its last position, against
+the limit of 8.
 
 .. list-table::
    :header-rows: 1
