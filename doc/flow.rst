@@ -75,8 +75,15 @@ The clock tree stage takes the register files off the clock net, builds the
 tree, and hangs each register file clock pin on a BUFx12 of its own, fed
 beside the leaf buffer of the nearest flop and placed under a vertical M5
 strap. Hardened slices stay on the tree, which reads their insertion delay
-from the clock tree path of their timing views. At the top two more steps
-follow the tree. The tree builder puts some branch points over the register
+from the clock tree path of their timing views. In the slice
+(``clock_root_at_port``) the root buffer of the clock port's net is then moved
+beside the pin, since the tree builder puts it at the middle of its sinks,
+which in the slice is the one clock gate at the centre, and left the pin's
+driver alone on 97 um of wire (``slice-route-7``). At the top three more steps
+follow the tree. For ``cfg_clk`` (``clock_nearest_leaf``) each sink moves to
+the nearest leaf buffer of its depth, since the tree builder shares sinks out
+among the leaves by count and one leaf took registers 145 um apart
+(``top-eco-17a``). The tree builder puts some branch points over the register
 files, and legalisation can then move a buffer to the far side of a file from
 its sinks, so a tree buffer more than ``clock_buffer_reach`` (10 um) from the
 middle of its sinks is moved there, the deepest first. The return buffer's

@@ -443,9 +443,10 @@ boundary).
 The L2 data inputs need hold delay in front of their beat registers, because
 those registers are clocked after the mean and the write clocks of the
 return buffer's register files do not allow them to move earlier. The delay
-is the port buffer itself, a hold cell, and no further buffer is added on
-those nets. Hold buffers there filled the register files' pin channels and
-stopped the detailed router.
+is the port buffer, a hold cell (HB4xp67), and a second hold cell (HB3xp67)
+behind it on every input, about 70 ps at FF, and hold repair adds nothing
+more on those nets. Hold buffers placed by repair there filled the register
+files' pin channels and stopped the detailed router.
 
 Port budgets
 ------------

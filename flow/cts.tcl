@@ -47,6 +47,68 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
   -root_buf BUFx16f_ASAP7_75t_$clock_vt
 
+# sinks on their nearest leaf
+# the tree builder shares a clock's sinks out among its leaf buffers by count. cfg_clk's registers stand in two
+# groups 145 um apart, and one leaf took sinks from both, so its pins saw 75.7 ps of slew at TT against 60
+# (top-eco-17a). For each clock port in clock_nearest_leaf, every sink moves to the nearest leaf buffer of the
+# same depth, and a leaf left without sinks is removed
+if {[info exists clock_nearest_leaf]} {
+  foreach port $clock_nearest_leaf {
+    set leaves {}
+    set frontier [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $frontier]} {
+      set frontier [lassign $frontier entry]
+      lassign $entry net depth
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+          lappend frontier [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        } else {
+          incr sinks
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$sinks && $driver ne "NULL"} {
+        dict lappend leaves $depth [$driver getInst]
+      }
+    }
+    set moved 0
+    set removed 0
+    dict for {depth buffers} $leaves {
+      foreach buffer $buffers {
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+          if {[$iterm isOutputSignal] || [string match clkbuf_* [[$iterm getInst] getName]]} continue
+          lassign [$iterm getAvgXY] found x y
+          set nearest ""
+          foreach candidate $buffers {
+            lassign [$candidate getLocation] candidate_x candidate_y
+            set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+              set nearest $candidate
+              set nearest_distance $distance
+            }
+          }
+          if {$nearest ne $buffer} {
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm Y] getNet]
+            incr moved
+          }
+        }
+      }
+      foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        if {[llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+    puts "$port: $moved sinks moved to their nearest leaf, $removed leaf buffers removed"
+  }
+}
+
 # tree buffers beside their sinks
 # the tree builder puts some branch points over the register files, and legalisation can move a buffer to the
 # far side of a file from its sinks. In top-route-8 two level-2 buffers of the beat registers' gated tree stood
@@ -89,10 +151,36 @@ if {[info exists clock_buffer_reach]} {
   puts "tree buffers moved to their sinks: $moved"
 }
 
-# the window across both levels, where a level sets one (flow/clock_trim.tcl)
+# the level's own settings
 if {[file exists flow/$level/cts.tcl]} {
   source flow/$level/cts.tcl
 }
+
+# root buffers beside the clock pin
+# the tree builder puts the root buffer of a clock port's net at the middle of its sinks. In the slice that is the
+# one clock gate at the centre, 97 um from the pin, so the pin's driver alone drove that wire and the gated tree
+# started 45 ps after the register tree (slice-route-7). With clock_root_at_port set, the root buffer drives it
+if {[info exists clock_root_at_port] && $clock_root_at_port} {
+  set core [$block getCoreArea]
+  foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match clkbuf_* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      puts [format "root buffer %s moved %.1f um to the %s pin" [$inst getName] \
+        [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / [$block getDbUnitsPerMicron]}] $port]
+      $inst setLocation $pin_x [expr {min($pin_y, [$core yMax] - [[$inst getBBox] getDY])}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
+
+# the window across both levels (flow/clock_trim.tcl)
 if {[info exists clock_trim_high]} {
   source flow/clock_trim.tcl
   balance_clock [[[$block findBTerm [lindex $clock_ports 0]] getNet] getName]

@@ -53,6 +53,43 @@ proc hold_skip_begin {} {
     }
     puts "port buffers made $::hold_port_cell: $swapped"
   }
+
+  # a second hold cell behind each port buffer, inserted once
+  if {[info exists ::hold_port_second_cell]} {
+    set block [ord::get_db_block]
+    set second [[ord::get_db] findMaster $::hold_port_second_cell]
+    if {$second eq "NULL"} {
+      error "no cell $::hold_port_second_cell"
+    }
+    set inserted 0
+    foreach port [get_ports $::hold_skip_ports] {
+      foreach iterm [[[sta::sta_to_db_port $port] getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$buffer getMaster] getName] ne $::hold_port_cell} continue
+        set output [[$buffer findITerm Y] getNet]
+        set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $second} continue
+        set cell [odb::dbInst_create $block $second hold_port_cell_[$buffer getName]]
+        set net [odb::dbNet_create $block hold_port_net_[$buffer getName]]
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+        [$cell findITerm A] connect $output
+        [$cell findITerm Y] connect $net
+        lassign [$buffer getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr inserted
+      }
+    }
+    if {$inserted} {
+      global_connect
+      detailed_placement
+      puts "second hold cells $::hold_port_second_cell behind the port buffers: $inserted"
+    }
+    set nets [hold_skip_nets]
+  }
   foreach net $nets {
     $net setDoNotTouch 1
   }

@@ -19,6 +19,23 @@ proc block_liberty_files {corner} {
   return [list $block_views/vru_slice_$corner.lib]
 }
 
+# the least and most insertion delay behind the slice's clock pin at a corner, from its timing view
+proc block_clock_offsets {corner} {
+  set channel [open [lindex [block_liberty_files $corner] 0]]
+  set text [read $channel]
+  close $channel
+  set offsets {}
+  foreach kind {min max} {
+    set pattern "timing_type : $kind"
+    append pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+    if {![regexp $pattern $text -> value]} {
+      error "no ${kind}_clock_tree_path in the slice's $corner view"
+    }
+    lappend offsets $value
+  }
+  return $offsets
+}
+
 # unit outline
 # the spine is 76 um wide, which makes the unit 1.6 to 1 with the 115.7 x 89.6 um slice and keeps it within
 # 60,000 um2. Its synthesized cells take about 5,550 um2 besides the register files, against 7,400 in the design
@@ -93,6 +110,9 @@ set hold_cells {HB*xp67_ASAP7*}
 
 # tree buffers more than this far (um) from the middle of their sinks are moved there after the tree (flow/cts.tcl)
 set clock_buffer_reach 10.0
+
+# cfg_clk's sinks go to their nearest leaf buffer after the tree (flow/cts.tcl)
+set clock_nearest_leaf {cfg_clk}
 
 # the return buffer's register files are clocked up to this many ps (SS) ahead of the register leaves, so that
 # the beat registers' writes meet the files' 50 ps of hold without buffers in their pin channels (flow/cts.tcl)

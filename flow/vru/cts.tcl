@@ -1,10 +1,10 @@
 # clock arrival window of the spine's registers at SS, placement estimate
-# the slices' registers arrive 240.8 to 309.3 ps after their clock pins at SS (slice-route-7's view), and the
-# pins are reached at about 206 to 213 ps, so the slices' registers span about 447 to 522 ps. A window of 80 ps
-# that ends at the slices' latest keeps the spread across both levels near 100 ps
+# the slices' registers arrive 240.8 to 309.3 ps after their clock pins at SS in slice-route-7's view, and the
+# pins are reached at about 206 to 213 ps, so the slices' registers spanned about 447 to 522 ps. A window of
+# 80 ps that ends there keeps the spread across both levels near 100 ps
 set clock_trim_high 525
 set clock_trim_low 445
-set clock_trim_block_offsets {vru_slice {240.8 309.3}}
+set clock_trim_block_offsets [list vru_slice [block_clock_offsets SS]]
 
 # the late branches left after the trim get stronger gates, higher inputs or pads (flow/clock_balance.tcl)
 set clock_balance_high $clock_trim_high

@@ -51,8 +51,8 @@ set clock_balance_pad_cell BUFx4_ASAP7_75t_L
 set clock_balance_pad_delay 25
 set clock_balance_reach 30
 set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
-# the slices' registers arrive this long after their clock pins at SS (slice-route-7's view)
-set clock_balance_block_offsets {vru_slice {240.8 309.3}}
+# the slices' registers arrive this long after their clock pins at SS, by the slice's view
+set clock_balance_block_offsets [list vru_slice [block_clock_offsets SS]]
 
 # the eco's full reroute stood at 20 violations after 20 rounds (48, 28, 25 and 20 over the last four,
 # top-eco-13c), and top-route-11 took 45 rounds to reach none, so the router gets up to 64. A marker round
