@@ -631,6 +631,16 @@ an estimate.
      - 0
      - 59,869
      - Release order, resets and the slice's clock latency
+   * - ``slice-route-8``
+     - slice, root clock buffer at the pin
+     - eco, stopped in its detailed route (``THREADS=8``)
+     - -72.4 (global route)
+     - -1,946.0
+     - 0
+     - 0
+     - 1,192 at the stop
+     - 10,368
+     - Clock roots and L2 hold cells
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).
@@ -652,3 +662,4 @@ committed.
    top-route
    boundary
    release-and-resets
+   clock-roots

@@ -36,6 +36,13 @@ up to 234.2 ps at SS against the slice set's 220 ps. The rebudget of the
 slice ports, which needs the closed unit, has not been made. The steps of
 `make signoff` were run one by one on these builds, not as one run from a
 clean checkout.
+The flow now holds a mend for each of these misses that is not yet in a
+final database: the slice's root clock buffer stands beside its clock pin,
+each `cfg_clk` register hangs on its nearest leaf, and every `l2_rdata`
+input has a second hold cell. On the same placements the slice's latency
+estimate fell by 22 ps and the top's tree stage left no hold miss at FF, but
+the slice's rebuild (`slice-route-8`) stopped in its eco's detailed route and
+the top was not laid out again (Run records, Clock roots and L2 hold cells).
 The unit retires a batch in 36.00 cycles on each slice, within the 40 that
 the requirements give at four hash banks, because 32 would need more spine
 storage than four chains hold. Each miss stands in `signoff/pending` with its
