@@ -99,10 +99,15 @@ fractional-drive pattern bars elsewhere), the tree and route stages free those
 cells for their hold repair alone. The eco stage extracts the routed level,
 repairs slew by buffering, setup by sizing and threshold swaps and, unless the
 level sets ``eco_hold_repair`` to 0, hold by buffers, and reroutes only the
-nets on cells that were added, resized or moved. A cell that legalisation
-moved can take the access points of an untouched neighbour's pin, and the
-detailed router then stops before its first round (DRT-1231). The eco then
-takes the wires off that pin's cell and routes again, at most eight times.
+nets on cells that were added, resized or moved. The detailed router can
+stop in its first round on a pin without access point (DRT-1231), also on a
+cell that the eco left alone (``u_staging.code[528]`` in ``slice-route-8``).
+The eco then takes the wires off that pin's cell, and off its neighbours'
+within 2 um when the same pin stops it again, and routes again, at most eight
+times. Where the route has a session of its own (repair by difference, below)
+each new attempt starts a new session, since a second route in the same
+session kept the stopped route's markers and stood at 93 violations for 28
+rounds (``slice-route-8``).
 At the top (``eco_constraints_again``) the eco reads the constraints again
 once the extracted parasitics are in, since the register that the port delays
 count from (``at_mean_arrival``) is picked when the constraints are read.
@@ -111,10 +116,11 @@ Picked on the netlist without wires, it gave the eco 19 ps more setup slack at
 signed-off eco (``slice-route-5``) ran without it, and the slice has not been
 rerun with it.
 
-At the top the eco repairs by difference (``eco_by_difference``,
+Both levels repair by difference (``eco_by_difference``,
 ``flow/eco_difference.tcl``). The repairs' trial moves, kept or undone, take
 the wires off the nets of every cell that they try (1,242 nets in
-``top-route-9``), so the repairs run on the session's copy of the routed
+``top-route-9``, and 481 in ``slice-route-8``, 33 of them clock nets), so
+the repairs run on the session's copy of the routed
 database, legalisation moves only new and changed cells (the others are
 locked while it runs), and the result is compared cell by cell with the
 database as read. The differences (new cells and nets, new masters, moves and

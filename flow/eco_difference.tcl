@@ -239,11 +239,22 @@ puts "repair by difference: $added cells added, $changed changed, $removed remov
 odb::write_db $fresh $build/7_eco_placed.odb
 
 # the fresh copy's route, in a session of its own since the router works on the session's database
-if {[catch {exec openroad -threads $::env(THREADS) -no_init -exit -log $build/logs/7_eco_route.log \
-      flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
-  error "route of the repaired copy failed: $message"
+file delete -force $build/7_eco_routed.odb $build/7_eco_access.txt
+for {set session 1} {$session <= 9} {incr session} {
+  if {[catch {exec openroad -threads $::env(THREADS) -no_init -exit -log $build/logs/7_eco_route_$session.log \
+        flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
+    error "route of the repaired copy failed: $message"
+  }
+  if {[file exists $build/7_eco_routed.odb]} break
+  if {![file exists $build/7_eco_access.txt]} {
+    error "the route of the repaired copy wrote no database"
+  }
+  set channel [open $build/7_eco_access.txt]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
+  puts "route of the repaired copy again in a new session, pins without access point: [join $pins {, }]"
 }
 if {![file exists $build/7_eco_routed.odb]} {
-  error "the route of the repaired copy wrote no database"
+  error "the route of the repaired copy wrote no database after $session sessions"
 }
 set eco_routed_file $build/7_eco_routed.odb

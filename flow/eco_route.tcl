@@ -48,6 +48,8 @@ foreach net [$block getNets] {
 }
 puts "nets without wires ahead of the detailed route: $unwired"
 
+# a pin without access point ends this session with the copy saved, and flow/eco_difference.tcl starts another
+set access_file $build/7_eco_access.txt
 source flow/eco_tail.tcl
 report_cells $build/reports/7_eco_cells.txt
 write_db $build/7_eco_routed.odb

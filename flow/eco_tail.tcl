@@ -9,6 +9,14 @@ if {![info exists route_iterations]} {
 # then stops before its first round (DRT-1231). The blocked pin's cell loses the wires of its nets, and the route starts again
 set access_retries 0
 set access_misses [dict create]
+if {[info exists access_file] && [file exists $access_file]} {
+  set channel [open $access_file]
+  foreach pin [split [string trim [read $channel]] \n] {
+    dict incr access_misses $pin
+    incr access_retries
+  }
+  close $channel
+}
 while 1 {
   # the error carries only its number, so the router's messages go to a file of their own, which is closed
   # and read after a failure
@@ -66,6 +74,15 @@ while 1 {
     }
   }
   puts "pin without access point on $blocked, the nets of [llength $cells] cells routed again"
+  # a second route in the same session kept the markers of the stopped one and stood at 93 violations from
+  # its 5th to its 33rd round (slice-route-8), so where a new session can be started the copy is saved for it
+  if {[info exists access_file]} {
+    set channel [open $access_file a]
+    puts $channel $blocked
+    close $channel
+    write_db $build/7_eco_placed.odb
+    exit
+  }
 }
 
 # markers that the router's rounds leave. top-route-11's route stage stopped at five, each a signal wire on M3
