@@ -172,6 +172,8 @@ proc balance_late {net} {
     set inst [$iterm getInst]
     $iterm disconnect
     $iterm connect $target
+    # the timer stops on the moved pin's nets until their parasitics are estimated again (EST-0104)
+    estimate_parasitics -placement
     incr ::clock_balance_moved
     puts [format "clock balance: %s moved from %s to %s (%.1f um from its driver), branch %.1f to %.1f ps, %.1f ps early\
       before its wire" [$inst getName] [$net getName] [$target getName] [distance_um [$target getFirstOutput] $iterm] \
