@@ -2,9 +2,8 @@ Clock roots and L2 hold cells
 =============================
 
 Three causes of the misses of ``slice-route-7`` and ``top-eco-17a`` were
-traced and mended in the flow. Neither level reached a final database with
-the mends, so the sign-off figures of those two runs still stand. Each run
-below was made at the commit that precedes this record.
+traced and mended in the flow, and both levels were laid out again with the
+mends.
 
 Causes and mends
 ----------------
@@ -56,14 +55,52 @@ The slice from ``slice-route-7``'s placement with the root buffer at the pin
      - -71.8 to +20.3 ps
      - -73.3 to +21.0 ps
 
-The eco's first round resized 77 cells and added 3 hold buffers, and its
-detailed route of the 271 touched nets met DRT-1231 on
-``u_staging.code[528]/SE``. The route held 1,191 violations before the error
-and, after the blocked cell's nets lost their wires, stood at 1,192 from its
-20th to its 44th round (mostly shorts and end-of-line keep-outs on M2 to
-M4). It was stopped. A repeat of the round to read the markers met the same
-error and was not finished. The cause is not known, so the slice has no
-final database, views or sign-off run with this mend.
+The eco's first round resized 77 cells and added 3 hold buffers. Made on the
+routed database itself, its trial moves had taken the wires off 481 nets of
+cells that stayed as they were (33 of them clock nets), so 743 nets were
+routed again. The detailed route met DRT-1231 on ``u_staging.code[528]/SE``,
+a cell that the eco had not touched, held 1,191 violations when it stopped,
+and, routed again in the same session after the blocked cell's nets lost
+their wires, stood at 1,192 from its 20th to its 44th round (mostly shorts
+and end-of-line keep-outs on M2 to M4). It was stopped.
+
+The slice now repairs by difference, as the top does, so the fresh copy of
+the routed database lost the wires of 39 nets only. The route met DRT-1231 on
+the same pin again::
+
+    [ERROR DRT-1231] Pin u_staging.code\[528\]$_DFFE_PP_/SE does not have access point
+    pin without access point on u_staging.code[528]$_DFFE_PP_, the nets of 1 cells routed again
+
+A second route in that session started from the stopped route's 93
+violations and stood at 93 from its 5th to its 33rd round, and was stopped.
+With the route started again in a new session after the stop
+(``flow/eco_difference.tcl``), the pin was reached, and the route went 281,
+14, 2 and 0 violations in four rounds. The first round's routed result
+missed setup by 0.35 ps at SS on one endpoint, and the second round swapped
+the threshold of two cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``slice-route-7``
+     - ``slice-route-8``
+   * - setup WNS at SS, sign-off
+     - -19.4 ps
+     - +6.1 ps
+   * - hold WNS, sign-off
+     - +5.3 ps
+     - +7.5 ps
+   * - clk insertion at SS, routed check (share 300 ps)
+     - 309.3 ps
+     - 281.5 ps
+   * - clk skew at SS, routed check
+     - 68.5 ps
+     - 49.9 ps
+
+The first sign-off run failed only because the pending list still named the
+slice's setup miss. With that row and the insertion row taken out, the
+slice was signed off again (Results, below).
 
 Top trial on ``top-route-17``'s placement
 ------------------------------------------

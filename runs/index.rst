@@ -633,12 +633,12 @@ an estimate.
      - Release order, resets and the slice's clock latency
    * - ``slice-route-8``
      - slice, root clock buffer at the pin
-     - eco, stopped in its detailed route (``THREADS=8``)
-     - -72.4 (global route)
-     - -1,946.0
+     - final and sign-off (``THREADS=8``, two eco rounds by difference, the first eco attempt stopped at 1,192 violations)
+     - +6.1
+     - 0
+     - +7.5
      - 0
      - 0
-     - 1,192 at the stop
      - 10,368
      - Clock roots and L2 hold cells
 

@@ -27,15 +27,15 @@ vru_slice,bench_code_latency_cycles,7
 vru_slice,bench_distinct_batch_cycles,38.67
 vru_slice,bench_groups_batch_cycles,25.08
 vru_slice,bench_sharing_excess_cycles,1
-vru_slice,cell_area_um2,4534.64
+vru_slice,cell_area_um2,4527.7
 vru_slice,core_area_um2,10024.2
 vru_slice,die_area_um2,10368.5
 vru_slice,excepted_endpoints,0
 vru_slice,exceptions,4
-vru_slice,hold_slack_ns,0.005337
+vru_slice,hold_slack_ns,0.007495
 vru_slice,period_ns,1
-vru_slice,power_mw,55.4676
-vru_slice,setup_slack_ns,-0.019362
+vru_slice,power_mw,55.4618
+vru_slice,setup_slack_ns,0.006097
 vru_slice,synth_cells,27654
 vru_slice,timed_endpoints,20088
-vru_slice,wire_length_um,210869
+vru_slice,wire_length_um,210133
