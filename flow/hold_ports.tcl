@@ -46,6 +46,7 @@ proc hold_skip_begin {} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set inst [$driver getInst]
+      if {[string match hold_port_cell_* [$inst getName]]} continue
       if {[string match BUF* [[$inst getMaster] getName]]} {
         replace_cell [get_cells [$inst getName]] $::hold_port_cell
         incr swapped
@@ -62,13 +63,23 @@ proc hold_skip_begin {} {
       error "no cell $::hold_port_second_cell"
     }
     set inserted 0
+    set restored 0
     foreach port [get_ports $::hold_skip_ports] {
       foreach iterm [[[sta::sta_to_db_port $port] getNet] getITerms] {
         set buffer [$iterm getInst]
         if {![$iterm isInputSignal] || [[$buffer getMaster] getName] ne $::hold_port_cell} continue
         set output [[$buffer findITerm Y] getNet]
         set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $second} continue
+        # a setup repair can resize this cell to a buffer. The swap above then made 59 buffers on these nets
+        # hold cells, and the insertion below stopped on a net that was gone (top-eco-18a, ODB-0440)
+        if {[llength $loads] == 1 && [string match hold_port_cell_* [[[lindex $loads 0] getInst] getName]]} {
+          set cell [[lindex $loads 0] getInst]
+          if {[$cell getMaster] ne $second} {
+            replace_cell [get_cells [$cell getName]] $::hold_port_second_cell
+            incr restored
+          }
+          continue
+        }
         set cell [odb::dbInst_create $block $second hold_port_cell_[$buffer getName]]
         set net [odb::dbNet_create $block hold_port_net_[$buffer getName]]
         foreach load $loads {
@@ -87,6 +98,9 @@ proc hold_skip_begin {} {
       global_connect
       detailed_placement
       puts "second hold cells $::hold_port_second_cell behind the port buffers: $inserted"
+    }
+    if {$restored} {
+      puts "second hold cells made $::hold_port_second_cell again: $restored"
     }
     set nets [hold_skip_nets]
   }
