@@ -737,10 +737,10 @@ clean netlist.
      - result
    * - slice, ``5_place.odb`` (CI)
      - 4 of 4 chains (1,168 to 1,170 flops), self-test rejects chain 1
-   * - slice, ``8_final.odb`` (``slice-route-7``)
+   * - slice, ``8_final.odb`` (``slice-route-8``)
      - 4 of 4 chains, self-test rejects chain 1 (its first link passes a
        hold buffer)
-   * - top, ``8_final.odb`` (``top-eco-17a``)
+   * - top, ``8_final.odb`` (``top-eco-18a``)
      - 20 of 20 chains (spine 1,901 to 1,946 flops)
 
 A simulation of the slice takes 10 to 35 s.

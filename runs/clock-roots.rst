@@ -130,8 +130,133 @@ and 14 sinks). The route was stopped after global routing.
      - 0, 27.8%
      - 0, 28.3%
 
+``top-route-18`` and ``top-eco-18a``
+------------------------------------
+
+The top on ``slice-route-8`` with both top mends (placement at
+``THREADS=8``, tree, route and eco at ``THREADS=14``). The tree stage moved
+seven ``cfg_clk`` sinks to their nearest leaf and removed one leaf, as in
+the trial.
+
+Its tree stage first stopped in the clock balance, on the first arrival read
+after the late step had moved a leaf buffer's input up its chain::
+
+    clock balance: clkbuf_leaf_142_clk_regs moved from clknet_4_2__leaf_clk_regs to clknet_3_1_0_clk_regs ...
+    [ERROR EST-0104] inconsistent parasitics state
+
+The step now estimates the placement parasitics again after each move.
+The eco then stopped ahead of its hold repair::
+
+    port buffers made HB4xp67_ASAP7_75t_R: 59
+    [ERROR ODB-0440] Attempt to connect iterm hold_port_cell_input8516/A to a null net
+
+Its setup repair had resized 57 of the second hold cells and two port
+buffers to plain buffers. The port buffer step made all 59 of them HB4xp67,
+and the second cell step, which knew its own cells by their master, put a
+new cell behind a port buffer whose load it had just moved, on a net that was
+gone. The port buffer step now passes over the second cells, and a second
+cell of another master is swapped back to HB3xp67. The tree and route stages
+took the same steps with that change, so the eco was run again on the same
+route::
+
+    port buffers made HB4xp67_ASAP7_75t_R: 2
+    second hold cells made HB3xp67_ASAP7_75t_R again: 57
+    [INFO RSZ-0032] Inserted 120 hold buffers.
+    repair by difference: 143 cells added, 1234 changed, 0 removed (180965 filler cells out), ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-route-17``, ``top-eco-17a``
+     - ``top-route-18``, ``top-eco-18a``
+   * - setup / hold WNS after the tree's repair
+     - -16.5 / -13.4 ps (254 endpoints at FF)
+     - -12.0 ps / 0
+   * - global route before repair: setup / hold WNS
+     - -45.8 / -33.2 ps (543 endpoints)
+     - -47.0 / -0.5 ps (1 endpoint)
+   * - global route after repair: setup WNS
+     - -46.1 ps
+     - -51.6 ps
+   * - overflow, usage
+     - 0, 27.8%
+     - 0, 28.5%
+   * - route stage markers after 20 rounds
+     - 1
+     - 12
+   * - extracted ahead of the eco: setup / hold WNS
+     - -70.0 / -17.3 ps
+     - -80.6 / +1.5 ps
+   * - eco's first round, repair estimate: setup / hold WNS
+     - -12.2 / -11.2 ps
+     - -39.3 / +10.0 ps
+
+The full reroute went from 33,288 violations to 8,656, 8,110, 920, 459 and
+0 after 19 rounds. The second round found setup at -28.8 ps and hold at
+-2.0 ps on the routed result and swapped the threshold of 24 cells. The
+figures against the two previous layouts, by their sign-off runs, routed
+checks and flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``slice-route-6``, ``top-eco-15a``
+     - ``slice-route-7``, ``top-eco-17a``
+     - ``slice-route-8``, ``top-eco-18a``
+   * - slice sign-off
+     - SIGNOFF PASS, setup +16.8 ps
+     - SIGNOFF OPEN, setup -19.4 ps
+     - SIGNOFF PASS, setup +6.1 ps, hold +7.5 ps
+   * - slice clk insertion at SS
+     - 291.6 ps
+     - 309.3 ps
+     - 281.5 ps
+   * - top setup at SS, sign-off
+     - not compared
+     - -9.5 ps
+     - +4.4 ps
+   * - top hold, sign-off
+     - -9.3 ps at FF (105), -2.2 ps at TT (2)
+     - -20.0 ps at FF (324), -13.9 at TT, -9.1 at SS
+     - -2.0 ps at FF (2), none at TT or SS
+   * - clock-pin slew at TT (limit 60 ps)
+     - within
+     - 75.7 ps on 7 ``cfg_clk`` pins
+     - 57.1 ps at the worst pin
+   * - port skew
+     - not compared
+     - 38.5 ps
+     - 36.0 ps
+   * - flat setup at SS
+     - -25.4 ps
+     - -32.7 ps
+     - -1.8 ps
+   * - flat clock spread at SS
+     - not compared
+     - 115.3 ps
+     - 80.9 ps
+
+The two hold misses are scan paths between the field registers of one
+command entry (``fields[12]`` to ``fields[40]`` and ``fields[8]`` to
+``fields[19]``), at -2.0 and -1.8 ps. The eco's first round left them at
++10 ps on its estimate, and its full reroute moved them. The second round
+swaps thresholds alone and does not repair hold. Flat timing's setup miss is
+``draw_valid`` into the enable of ``g_entry[3]``'s clock gate at -1.8 ps,
+and its hold at FF the same two paths.
+
+The top's routed check gives 483.6 ps of clk insertion at SS and 0% SLVT.
+The floorplan check and the scan shift simulation (20 of 20 chains) pass on
+both final databases. The pictures ``runs/vru_route_18.png`` and
+``runs/vru_slice_route_8.png`` are drawn from the final databases by
+``scripts/layout_image.tcl``.
+
 Not run
 -------
 
-The top was not laid out again on a new slice, and no sign-off, routed check,
-flat timing or scan shift ran on either level for this record.
+The two hold misses were not repaired by an eco on the routed database, and
+the top's sign-off was not run again after the stale ``cfg_clk`` slew row
+was taken out of the pending list. The slice ports were not rebudgeted.
+``make signoff`` was not run as one run from a clean checkout, and CI was
+not run from a clean clone for this record.

@@ -641,6 +641,26 @@ an estimate.
      - 0
      - 10,368
      - Clock roots and L2 hold cells
+   * - ``top-route-18``
+     - top, ``cfg_clk`` sinks on their nearest leaf and a second L2 hold cell, on ``slice-route-8``
+     - route (``THREADS=14``, placement at 8)
+     - -51.6 (global route)
+     - -1,722.8
+     - 0 (both corners in one session)
+     - 0
+     - 12 markers
+     - 59,869
+     - Clock roots and L2 hold cells
+   * - ``top-eco-18a``
+     - top, eco on ``top-route-18``
+     - final and sign-off (``THREADS=14``, two eco rounds)
+     - +4.4
+     - 0
+     - -2.0
+     - 0
+     - 0
+     - 59,869
+     - Clock roots and L2 hold cells
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).
