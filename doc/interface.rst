@@ -560,11 +560,12 @@ the older batch turns away (Slice, Crossbar and replay queue). A key conflict
 is two lanes with the same index in that cycle, which share one lookup. When
 no index has met a bank conflict since the slice last held no index, a code
 beat's codes are on ``sret_data`` within 8 cycles of the link transfer, at
-the pin, of its last position, provided that in every cycle since that
-transfer the slice has held an ``sret`` credit that it can use (Credits). Key
-conflicts do not change the bound. The slice issues four lanes a cycle, as
-many as the link brings, so the cycles that a bank conflict costs are made up
-only once the slice runs empty, and every later beat is late until then.
+the pin, of its last position, provided that in every cycle since the slice
+last held no index it has held an ``sret`` credit that it can use (Credits).
+Key conflicts do not change the bound. The slice issues four lanes a cycle, as
+many as the link brings, so the cycles that a bank conflict or a missing
+credit costs are made up only once the slice runs empty, and every later beat
+is late until then.
 
 Vertex return
 ~~~~~~~~~~~~~

@@ -242,6 +242,14 @@ rule of section Credits that a receiver or sender in reset drops them. The
 returns get no credit for 40 cycles after such a reset, so a credit that the
 slice counted shows as a return beat without a credit.
 
+The latency check takes a probe beat when the slice has held an ``sret``
+credit at the end of every cycle since the link transfer of the beat's last
+position. The bound of the Interface document, section Slot return, asks for
+a usable credit in every cycle since the slice last held no index, so after a
+stall of ``sret`` credits while the slice holds indices the check asks for
+more than the bound, and a slice that meets the bound can fail it there. No
+probe beat of the ``distinct`` and ``groups`` runs has failed it.
+
 With no ``sret`` credit the Interface document lets a slice stall its
 pipeline, so the bench does not require the next batch to be taken on the
 link while the held batch waits for ``sret`` credits. The scoreboard is
