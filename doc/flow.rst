@@ -169,16 +169,24 @@ for the slew at its registers' clock pins (``flow/clock_slew.tcl``,
 ``7_eco_rounds.odb`` in). The repairs run at SS and FF, and the tree stage
 and the clock balance judge a driver by the slew at its output rather than
 at the far pins of its net, so no earlier step holds the sign-off limit of
-60 ps at TT. The round loads TT as well, reads every register clock pin's
-slew on the extracted parasitics, and gives the driver of each net with a
-pin over ``clock_slew_limit`` less ``clock_slew_margin`` its LVT twin, which
+60 ps at TT. The round loads TT as well and reads every register clock pin's
+slew on the extracted parasitics. The driver of each net with a pin over
+``clock_slew_limit`` less ``clock_slew_margin`` gets its LVT twin, which
 keeps every wire. A driver that is LVT already takes the weakest stronger
 cell of ``clock_slew_cells`` that brings the net under, or failing that the
 one that gains most. Sized cells are legalised with all other cells locked,
 and only their nets are routed again, by the same fresh-copy route as the
 repairs by difference (``flow/eco_apply.tcl``). A net that no cell brings
 under is printed in the round's log and left for the sign-off command to
-judge. The top sets 60 ps with a margin of 5 ps.
+judge.
+
+The top sets 60 ps with a margin of 10 ps, since the sign-off command reads
+the clock pins about 5.5 ps slower than the flow's extraction (61.6 against
+56.1 ps at ``u_spine.u_command.g_entry[3].fields[26]``, ``top-eco-19a``).
+The command queue's leaf buffers stand midway between 13 registers of an
+entry and two more 57 um away, so a stronger buffer gains only about 3.5 ps
+there. Splitting those leaves was tried and is not part of the flow (Run
+records, Clock pin slew at TT).
 
 The top's route stage stops its detailed router after 20 rounds
 (``flow/vru/route.tcl``), and the markers that it leaves are cleared by the

@@ -145,95 +145,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   set slews [clock_pin_slews]
 }
-
-# split nets
-# with clock_slew_split set, a buffer that no stronger cell brings under gets a twin for the pins beyond the
-# widest gap between its pins, along the longer side of their box, and each buffer stands at the middle of its
-# own pins, both in the buffer's cell from before the sizing. The tree stage placed such leaves midway between
-# two groups of registers
-proc split_driver {inst} {
-  set block [ord::get_db_block]
-  set output [[$inst findITerm Y] getNet]
-  set pins {}
-  foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend pins [list $iterm $x $y]
-  }
-  if {[llength $pins] < 2} {
-    return 0
-  }
-  set xs [lmap pin $pins {lindex $pin 1}]
-  set ys [lmap pin $pins {lindex $pin 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set pins [lsort -integer -index $axis $pins]
-  set cut 1
-  set widest -1
-  for {set index 1} {$index < [llength $pins]} {incr index} {
-    set gap [expr {[lindex $pins $index $axis] - [lindex $pins [expr {$index - 1}] $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $index
-    }
-  }
-  set near [lrange $pins 0 [expr {$cut - 1}]]
-  set far [lrange $pins $cut end]
-  if {[llength $far] > [llength $near]} {
-    lassign [list $far $near] near far
-  }
-
-  set name clock_slew_split_[incr ::clock_slew_splits]
-  set twin [odb::dbInst_create $block [$inst getMaster] $name]
-  set twin_net [odb::dbNet_create $block ${name}_net]
-  $twin_net setSigType [$output getSigType]
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_net
-  foreach pin $far {
-    set iterm [lindex $pin 0]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  foreach {cell group} [list $inst $near $twin $far] {
-    set box [[$cell getMaster] getWidth]
-    set x [expr {round([tcl::mathfunc::min {*}[lmap pin $group {lindex $pin 1}]] / 2.0 + \
-      [tcl::mathfunc::max {*}[lmap pin $group {lindex $pin 1}]] / 2.0 - $box / 2.0)}]
-    set y [expr {round([tcl::mathfunc::min {*}[lmap pin $group {lindex $pin 2}]] / 2.0 + \
-      [tcl::mathfunc::max {*}[lmap pin $group {lindex $pin 2}]] / 2.0)}]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-  }
-  puts [format "clock slew: %s split, %d pins stay and %d go to %s across a gap of %.1f um" [$inst getName] \
-    [llength $near] [llength $far] $name [expr {double($widest) / [$block getDbUnitsPerMicron]}]]
-  return 1
-}
-
-set clock_slew_splits 0
 dict for {name slew} $unrepaired {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {[info exists clock_slew_split] && $clock_slew_split && [string match BUF* $master]} {
-    set original [lindex [dict get $before $name] 0]
-    $inst swapMaster [[ord::get_db] findMaster $original]
-    if {[split_driver $inst]} {
-      incr sized
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
   puts [format "clock slew: %s (%s) drives a pin at %.1f ps, and no stronger cell brings it under" $name \
-    $master $slew]
-}
-if {$clock_slew_splits} {
-  set slews [clock_pin_slews]
+    [[[$block findInst $name] getMaster] getName] $slew]
 }
 report_clock_slews $slews "slew at $clock_slew_corner after the round"
 puts [format "worst slack before the round: setup %.1f ps, hold %.1f ps; after: setup %.1f ps, hold %.1f ps\
-  (changed nets on their old wires, split nets without wires)" {*}$timing_before [worst_slack -max] [worst_slack -min]]
+  (sized nets on their old wires)" {*}$timing_before [worst_slack -max] [worst_slack -min]]
 
 if {$sized} {
-  # legalisation moves only the sized and new cells, and the differences go to a fresh copy, which is routed
-  # again
+  # legalisation moves only the sized cells, and the differences go to a fresh copy, which is routed again
   remove_fillers
   global_route -start_incremental
   set locked {}
