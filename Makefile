@@ -60,7 +60,7 @@ scan_inputs = flow/scan.tcl $(ROUTE_COMMON)
 place_inputs = flow/place.tcl flow/boundary.tcl flow/report.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/pins.tcl)
 cts_inputs = flow/cts.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/hold_ports.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/hold.tcl)
 route_inputs = flow/route.tcl flow/hold_ports.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/hold.tcl)
-eco_inputs = $(if $(CLOCK_SLEW),flow/clock_slew.tcl) flow/hold_ports.tcl $(wildcard flow/$(LEVEL)/hold.tcl) flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
+eco_inputs = flow/hold_ports.tcl $(wildcard flow/$(LEVEL)/hold.tcl) flow/eco.tcl flow/eco_tail.tcl flow/eco_difference.tcl flow/eco_route.tcl flow/clock_balance.tcl $(ROUTE_COMMON) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl)
 final_inputs = flow/final.tcl $(ROUTE_COMMON)
 abstract_inputs = flow/abstract.tcl flow/views.tcl $(ROUTE_COMMON)
 
@@ -126,19 +126,13 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/route.sum
 	$(call openroad_stage,route)
 
 # repair on extracted parasitics, rerouting only what it touched; a level that sets eco_rounds to 2 repairs the
-# first round's routed result once more. A level that sets clock_slew_limit then gives a round of its own to the
-# drivers of clock pins whose slew at TT comes near that limit (flow/clock_slew.tcl)
+# first round's routed result once more
 ECO_ROUNDS = $(shell awk '$$1 == "set" && $$2 == "eco_rounds" {print $$3}' $(wildcard flow/$(LEVEL)/eco.tcl))
-CLOCK_SLEW = $(shell awk '$$1 == "set" && $$2 == "clock_slew_limit" {print $$3}' $(wildcard flow/$(LEVEL)/eco.tcl))
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/stamps/eco.sum
 	$(call openroad_stage,eco)
 	if [ "$(ECO_ROUNDS)" = 2 ]; then \
 	  mv $@ $(BUILD)/7_eco_1.odb; \
 	  ECO_INPUT=7_eco_1 $(OPENROAD) -log $(BUILD)/logs/7_eco_2.log flow/eco.tcl; \
-	fi
-	if [ -n "$(CLOCK_SLEW)" ]; then \
-	  mv $@ $(BUILD)/7_eco_rounds.odb; \
-	  ECO_INPUT=7_eco_rounds ECO_CORNERS="SS TT FF" $(OPENROAD) -log $(BUILD)/logs/7_eco_clock_slew.log flow/eco.tcl; \
 	fi
 
 # final database, netlist, parasitics of each corner and GDS

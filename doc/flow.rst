@@ -50,7 +50,7 @@ Stages
      - ``6_cts.odb``
      - ``7_route.odb`` (with ``7_1_grt.odb`` and ``7_2_droute.odb`` on the way)
    * - eco
-     - ``flow/eco.tcl``, with ``flow/clock_slew.tcl`` in the top's last round
+     - ``flow/eco.tcl``
      - ``7_route.odb``
      - ``7_eco.odb``
    * - final
@@ -163,30 +163,6 @@ round's routed result once more (``7_eco_1.odb`` in, ``7_eco.odb`` out).
 The top does, with threshold swaps alone in the second round, so that a setup
 miss that the full reroute leaves costs no second detailed route; a second
 round that finds nothing to repair writes the database unchanged.
-
-A level that sets ``clock_slew_limit`` ends the eco with a round of its own
-for the slew at its registers' clock pins (``flow/clock_slew.tcl``,
-``7_eco_rounds.odb`` in). The repairs run at SS and FF, and the tree stage
-and the clock balance judge a driver by the slew at its output rather than
-at the far pins of its net, so no earlier step holds the sign-off limit of
-60 ps at TT. The round loads TT as well and reads every register clock pin's
-slew on the extracted parasitics. The driver of each net with a pin over
-``clock_slew_limit`` less ``clock_slew_margin`` gets its LVT twin, which
-keeps every wire. A driver that is LVT already takes the weakest stronger
-cell of ``clock_slew_cells`` that brings the net under, or failing that the
-one that gains most. Sized cells are legalised with all other cells locked,
-and only their nets are routed again, by the same fresh-copy route as the
-repairs by difference (``flow/eco_apply.tcl``). A net that no cell brings
-under is printed in the round's log and left for the sign-off command to
-judge.
-
-The top sets 60 ps with a margin of 10 ps, since the sign-off command reads
-the clock pins about 5.5 ps slower than the flow's extraction (61.6 against
-56.1 ps at ``u_spine.u_command.g_entry[3].fields[26]``, ``top-eco-19a``).
-The command queue's leaf buffers stand midway between 13 registers of an
-entry and two more 57 um away, so a stronger buffer gains only about 3.5 ps
-there. Splitting those leaves was tried and is not part of the flow (Run
-records, Clock pin slew at TT).
 
 The top's route stage stops its detailed router after 20 rounds
 (``flow/vru/route.tcl``), and the markers that it leaves are cleared by the
@@ -386,9 +362,8 @@ The generic scripts take everything that belongs to a level from
        router stop the stage
    * - ``eco.tcl`` (top only)
      - eco
-     - the kind of repair that the eco makes at this level, its margins, the
-       window of the clock balance, and the clock pin slew limit of its last
-       round
+     - the kind of repair that the eco makes at this level, its margins, and
+       the window of the clock balance
 
 The top's ``config.tcl`` reads the slice's size from its LEF and sets the
 core to two slices and the spine (76 um) wide and two slices and the channel

@@ -1,8 +1,4 @@
 set ::clock_tree_built 1
-# the clock slew round also reads TT (see the Makefile)
-if {[info exists ::env(ECO_CORNERS)]} {
-  set corners $::env(ECO_CORNERS)
-}
 source flow/setup.tcl
 # a second round repairs the first round's result (ECO_INPUT=7_eco_1, see the Makefile)
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_route"}]
@@ -62,7 +58,7 @@ set hold_slack [worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
 puts [format "extracted worst slack: setup %.1f ps, hold %.1f ps, slew misses %d" $setup_slack $hold_slack $slew_misses]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $eco_input eq "7_eco_rounds"} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   # a cell's state includes its pins' nets, which a pin swap changes and nothing else
   proc cell_state {inst} {
     set nets {}
@@ -78,9 +74,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $eco_input eq "7_
   }
 }
 
-if {$eco_input eq "7_eco_rounds"} {
-  source flow/clock_slew.tcl
-} elseif {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists eco_threshold_only] && $eco_threshold_only} {
+if {($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0) && [info exists eco_threshold_only] && $eco_threshold_only} {
   # threshold swaps alone
   # the kit's threshold flavours of a cell differ only in their implant layers, so the routed wires stand as
   # they are, and nothing is placed or routed again

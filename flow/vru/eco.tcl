@@ -72,17 +72,3 @@ set eco_rounds 2
 if {[info exists eco_input] && $eco_input eq "7_eco_1"} {
   set eco_threshold_only 1
 }
-
-# clock pin slew at TT
-# the limit is 60 ps. The sign-off command read 61.6 ps at u_spine.u_command.g_entry[3].fields[26] where this
-# round's extraction reads 56.1 ps (top-eco-19a), and the margin covers that and the route of the
-# nets that the round changes. The round routes only those nets, and its route session of flow/eco_route.tcl
-# knows the round by the input's name in the environment
-set clock_slew_corner TT
-set clock_slew_limit 60
-set clock_slew_margin 10
-set clock_slew_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
-if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) eq "7_eco_rounds"} {
-  set eco_reroute_all 0
-}
