@@ -661,6 +661,46 @@ an estimate.
      - 0
      - 59,869
      - Clock roots and L2 hold cells
+   * - ``top-route-19``
+     - top, ``make`` from a clean checkout, on the slice again built as ``slice-route-8`` (SIGNOFF PASS)
+     - route (``THREADS=14``, placement at 8)
+     - -27.3 (global route)
+     - -1,501.8
+     - 0
+     - 0
+     - 15 markers
+     - 59,869
+     - Clock pin slew at TT
+   * - ``top-eco-19a``
+     - top, eco on ``top-route-19`` (two rounds), as a clean checkout's ``make`` gives it
+     - final and sign-off (``THREADS=14``, two eco rounds)
+     - -8.8
+     - -16.4
+     - -8.3
+     - 0
+     - 0
+     - 59,869
+     - Clock pin slew at TT
+   * - ``top-eco-19b``
+     - top, a clock slew round with split leaves on ``top-eco-19a``, not kept
+     - final and sign-off up to the clocks check (``THREADS=14``)
+     - -9.1
+     -
+     - -13.0
+     - 0
+     - 0
+     - 59,869
+     - Clock pin slew at TT
+   * - ``top-eco-19c``
+     - top, a clock slew round by sizing on ``top-eco-19a``, not kept
+     - final and sign-off up to the clocks check (``THREADS=14``)
+     - -9.6
+     -
+     - -8.3
+     - 0
+     - 0
+     - 59,869
+     - Clock pin slew at TT
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).
@@ -683,3 +723,4 @@ committed.
    boundary
    release-and-resets
    clock-roots
+   clock-slew
