@@ -302,7 +302,7 @@ model of its own. The findings and their fixes follow.
      - The plan put only the write row of each ring at the slice's pins, but every row of a ring is written from the pins in turn, and it did not budget the link data path from the north end.
      - Whole rings and first vertex entries stand beside their slice's pins, and the plan gives the link data stage about 800 ps.
      - top placement and flat timing
-     - boundary registers within 10 um of their pins in the slice and within 20 um at the top, floorplan check on the final databases (slice-route-8, top-eco-19a); flat timing open.
+     - boundary registers within 10 um of their pins in the slice and within 20 um at the top, floorplan check on the final databases (slice-route-8, top-eco-20a); flat timing open (port rebudget).
 
 Protocol models
 ---------------

@@ -92,7 +92,24 @@ register files are fed from the highest tree net that arrives at most
 their 50 ps of write hold without buffers. Buffers that share a net then hang
 on one driver of their own (``macro_clock_driver_cell``, a BUFx24 at the top)
 placed at their centre, since all 16 took one level-2 net of the register
-tree and slowed it (``top-route-16``). The route stage repairs on
+tree and slowed it (``top-route-16``).
+
+At the top the tree stage then trims the tree to an arrival window across
+both levels (``flow/clock_trim.tcl``). A clock gate whose branch has more
+than one level and at most ``clock_gate_leaves`` (12) leaf buffers drives its
+leaves directly and becomes the last of ``clock_balance_gate_cells``
+(ICGx5), which gives its enable the time that the buffer levels took. The
+gate's registers are then shared out again among its leaves. Each register
+goes to the nearest leaf with room for it (``clock_gate_leaf_sinks``, 16),
+and each leaf moves to the middle of its registers, until no register moves.
+A command queue entry's registers stand in three groups up to 160 um apart,
+and the tree builder's clusters let a leaf take registers from two of them,
+whose clock pins then slew close to the 60 ps limit at TT (Run records,
+Clock pin slew at TT). Delay
+chains ahead of the window are then shortened, and the gates, late and early
+steps of the clock balance (below) run once on the placement estimate.
+
+The route stage repairs on
 global-route wires, routes, checks antennas and fills. Where a level names
 ``hold_cells`` (the top names the kit's ``HB*xp67`` hold buffers, which the
 fractional-drive pattern bars elsewhere), the tree and route stages free those
@@ -178,7 +195,7 @@ from the extracted parasitics, counts a slice's registers as its clock pin's
 arrival plus the least and most insertion inside the slice, and brings every
 sink into a window (``clock_balance_low`` to ``clock_balance_high``). A clock
 gate whose branch is late gets the weakest of the kit's LVT gates that brings
-it under (ICGx2 to ICGx4, for the synthesised ICGx1 in RVT), which also gives
+it under (ICGx2 to ICGx5, for the synthesised ICGx1 in RVT), which also gives
 its enable more setup time. A late branch that holds no gate may move up its
 chain of buffers, onto a net at most 30 um away. A branch or sink that arrives
 early gets buffers ahead of it, as many as fit under the window's top. A

@@ -79,11 +79,11 @@ arrival is expected as follows.
      - estimate, scaled from SS by the kit's buffer delays
 
 The SS figure is the tree's budget and the TT and FF figures are estimates.
-The latest routed unit (``top-eco-19a`` with ``slice-route-8``, flat timing)
-gives 464.5, 344.4 and 278.5 ps at the port registers, 80.5, 63.6 and
-56.5 ps earlier than the table. That unit is not closed (Run records,
-Clock pin slew at TT), and the table stands
-until the closed unit's arrivals replace it.
+The latest routed unit (``top-eco-20a`` with ``slice-route-8``, flat timing)
+gives 461.1, 342.8 and 277.9 ps at the port registers, 83.9, 65.2 and
+57.1 ps earlier than the table. That unit meets setup and hold in flat
+timing, but the slice ports have not yet been rebudgeted from it, and the
+table stands until the rebudget replaces it.
 
 The budgets hold as written where the neighbours are clocked at that mean
 arrival. A neighbour whose clock latency differs from it by an amount D moves
@@ -178,7 +178,7 @@ Chains 0 to 3 are the spine's and chains 4k+4 to 4k+7 are slice k's (0 = NW,
 1 = NE, 2 = SW, 3 = SE). Each must hold under 2,000 flops. The slices'
 chains hold 1,168 to 1,170 flops and the spine's four 1,901 to 1,946, as
 traced and shifted on the final databases (``slice-route-8``,
-``top-eco-19a``). In ``shift`` mode
+``top-eco-20a``). In ``shift`` mode
 ``scan_enable`` and ``scan_mode`` are 1 and both clocks run at 100 MHz, with
 a budget of 2.5 ns on the scan pins. While ``scan_mode`` is 1 the reset pins
 reach the registers directly, so the tester controls both resets. In

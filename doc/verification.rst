@@ -748,7 +748,7 @@ clean netlist.
    * - slice, ``8_final.odb`` (``slice-route-8``)
      - 4 of 4 chains, self-test rejects chain 1 (its first link passes a
        hold buffer)
-   * - top, ``8_final.odb`` (``top-eco-19a``)
+   * - top, ``8_final.odb`` (``top-eco-20a``)
      - 20 of 20 chains (spine 1,901 to 1,946 flops)
 
 A simulation of the slice takes 10 to 35 s.

@@ -91,6 +91,7 @@ proc branch_leaves {net} {
 }
 
 set flattened 0
+set flattened_gates {}
 foreach gate [$balance_block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
@@ -110,10 +111,102 @@ foreach gate [$balance_block getInsts] {
   }
   $gate swapMaster [[ord::get_db] findMaster [lindex $clock_balance_gate_cells end]]
   incr flattened
+  lappend flattened_gates $gate
   puts [format "clock trim: %s drives its %d leaf buffers, %d buffers above them out" [$gate getName] \
     [llength $leaves] [llength $inner]]
 }
 puts "clock trim: $flattened gated branches flattened"
+
+# registers regrouped among a flattened gate's leaves
+# the tree builder clusters a branch's registers before the trim, so a leaf of a command queue entry, whose
+# registers stand in groups up to 160 um apart, can take registers from two groups and slew near the 60 ps limit
+# at TT. Each register goes to the nearest leaf with room for it, those with most to lose first, and each leaf
+# moves to the middle of its registers, until no register moves. A leaf left without registers is removed
+proc leaf_middle {leaf} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc regroup_leaves {gate leaves} {
+  global clock_gate_leaf_sinks
+  set sinks {}
+  foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set room [expr {max($clock_gate_leaf_sinks, (([llength $sinks] + [llength $leaves] - 1) / [llength $leaves]))}]
+  set moved 0
+  for {set round 0} {$round < 20} {incr round} {
+    foreach leaf $leaves {
+      set middle [leaf_middle $leaf]
+      if {![llength $middle]} continue
+      set box [$leaf getBBox]
+      $leaf setLocation [expr {[lindex $middle 0] - [$box getDX] / 2}] [expr {[lindex $middle 1] - [$box getDY] / 2}]
+      $leaf setPlacementStatus PLACED
+    }
+    set order {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set distances {}
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        lappend distances [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+      }
+      set distances [lsort -integer -index 0 $distances]
+      set regret [expr {[llength $distances] > 1 ? [lindex $distances 1 0] - [lindex $distances 0 0] : 0}]
+      lappend order [list $regret $iterm [lmap entry $distances {lindex $entry 1}]]
+    }
+    set taken [dict create]
+    set changes 0
+    foreach entry [lsort -integer -decreasing -index 0 $order] {
+      lassign $entry regret iterm choices
+      foreach leaf $choices {
+        if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $room} continue
+        dict incr taken $leaf
+        set net [[$leaf findITerm Y] getNet]
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+          incr changes
+        }
+        break
+      }
+    }
+    incr moved $changes
+    if {!$changes} break
+  }
+  set removed 0
+  foreach leaf $leaves {
+    set output [[$leaf findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} continue
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts [format "clock trim: %s, %d register moves among %d leaves in %d rounds, %d leaves removed" [$gate getName] \
+    $moved [llength $leaves] [expr {$round + 1}] $removed]
+}
+
+if {[info exists clock_gate_leaf_sinks]} {
+  foreach gate $flattened_gates {
+    lassign [branch_leaves [[$gate findITerm GCLK] getNet]] leaves inner
+    regroup_leaves $gate $leaves
+  }
+}
 
 # chains
 set_propagated_clock [all_clocks]

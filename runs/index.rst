@@ -701,6 +701,26 @@ an estimate.
      - 0
      - 59,869
      - Clock pin slew at TT
+   * - ``top-route-20``
+     - top, a flattened gate's registers regrouped among its leaves and ICGx5 gates in the tree stage, on ``slice-route-8``
+     - route (``THREADS=14``, placement at 8)
+     - -55.1 (global route)
+     - -1,491.6
+     - 0
+     - 0
+     - 0
+     - 59,869
+     - Clock pin slew at TT
+   * - ``top-eco-20a``
+     - top, eco on ``top-route-20`` (two rounds)
+     - final and sign-off (``THREADS=14``, two eco rounds)
+     - +5.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 59,869
+     - Clock pin slew at TT
 
 The top's area counts the four slices at their full outline (39,431 um2 with
 the return buffer's eight SRAMs).

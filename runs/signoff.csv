@@ -8,19 +8,19 @@ vru,bench_slice_sw_batch_cycles,36
 vru,bench_unit_indices_per_cycle,10.67
 vru,bench_workload_end_ns,2210
 vru,bench_workload_start_ns,257
-vru,cell_area_um2,6907.8
+vru,cell_area_um2,6906.75
 vru,core_area_um2,58746.1
 vru,die_area_um2,59868.9
 vru,excepted_endpoints,3998
 vru,exceptions,14
-vru,hold_slack_ns,-0.008307
+vru,hold_slack_ns,0.002255
 vru,max_delays_ns,11
 vru,period_ns,1
-vru,power_mw,294.17
-vru,setup_slack_ns,-0.008792
+vru,power_mw,72.3196
+vru,setup_slack_ns,0.005043
 vru,synth_cells,43634
 vru,timed_endpoints,34426
-vru,wire_length_um,492761
+vru,wire_length_um,492903
 vru_slice,bench_allnew_batch_cycles,28.67
 vru_slice,bench_batch_cycles,24
 vru_slice,bench_code_latency_cycles,7

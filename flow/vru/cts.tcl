@@ -11,9 +11,13 @@ set clock_balance_high $clock_trim_high
 set clock_balance_low $clock_trim_low
 set clock_balance_pad_cell BUFx4_ASAP7_75t_L
 set clock_balance_pad_delay 25
-set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set clock_balance_reach 30
 set clock_gate_leaves 12
+
+# a flattened gate drives leaves up to 160 um apart. ICGx5 keeps their inputs clear of the 320 ps limit at SS,
+# where the DC gates would cost the enables 20 to 30 ps of setup
+set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_gate_leaf_sinks 16
 
 # the register files' clock buffers behind a driver of their own (flow/cts.tcl)
 set macro_clock_driver_cell BUFx24_ASAP7_75t_L

@@ -50,7 +50,7 @@ set clock_balance_high 545
 set clock_balance_pad_cell BUFx4_ASAP7_75t_L
 set clock_balance_pad_delay 25
 set clock_balance_reach 30
-set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set clock_balance_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 # the slices' registers arrive this long after their clock pins at SS, by the slice's view
 set clock_balance_block_offsets [list vru_slice [block_clock_offsets SS]]
 
