@@ -181,7 +181,7 @@ run.
      - SIGNOFF OPEN (28 pass, slack pending)
      - stopped after the clocks check
      - stopped after the clocks check
-     - SIGNOFF FAIL on ``levels`` alone (28 pass)
+     - SIGNOFF PASS (29 checks), after the first run failed on ``levels`` alone
 
 The sign-off run of ``top-eco-20a`` gave SIGNOFF FAIL on the ``levels``
 check alone, with every other check passing. The slice's own sign-off run
@@ -192,6 +192,16 @@ it:
 .. code-block:: text
 
    fail vru_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+Run again on the same databases once the slice's report stood, the top gave
+SIGNOFF PASS with the same figures:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS vru: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Flat timing of ``top-eco-20a`` with ``slice-route-8`` meets setup (+0.5 ps
 at SS) and hold (+24.8, +14.4 and +2.3 ps at SS, TT and FF), with a clk

@@ -16,7 +16,7 @@ vru,exceptions,14
 vru,hold_slack_ns,0.002255
 vru,max_delays_ns,11
 vru,period_ns,1
-vru,power_mw,72.3196
+vru,power_mw,294.167
 vru,setup_slack_ns,0.005043
 vru,synth_cells,43634
 vru,timed_endpoints,34426

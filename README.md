@@ -18,10 +18,8 @@ buffer beside the clock pin, gives **SIGNOFF PASS** (`slice-route-8`,
 115.668 x 89.64 um): setup +6.1 ps at SS and hold +7.5 ps, with a clk
 insertion of 281.5 ps at SS against its 300 ps share (Run records, Clock
 roots and L2 hold cells). The top (`top-route-20`, eco `top-eco-20a`,
-309.496 x 193.44 um, 1.60 to 1, spine 76 um) passes 28 of the sign-off
-command's checks, with setup +5.0 ps at SS and hold +2.3 ps at FF. The
-`levels` check failed, because the slice's own sign-off run was remade at the
-same time and its report was not yet written. Its register clock pins slew at up to
+309.496 x 193.44 um, 1.60 to 1, spine 76 um) gives **SIGNOFF PASS**
+(29 checks pass), with setup +5.0 ps at SS and hold +2.3 ps at FF. Its register clock pins slew at up to
 35.3 ps at TT against 60, since the tree stage shares each flattened clock
 gate's registers out among the gate's leaves by distance (Run records, Clock
 pin slew at TT). Flat timing of the two final databases gives setup
@@ -74,7 +72,7 @@ estimates. Placement figures have ideal clocks.
 | skew and insertion delay | 100 ps, 595 ps across both levels; slice share 300 ps | slice alone 281.5 ps insertion, 49.9 ps skew at SS; flat: latest 533.5 ps, spread 81.1 ps at SS, 76.3 at TT, 71.4 at FF | `slice-route-8`, `top-eco-20a` flat timing |
 | static IR drop | 1% slice, 2% top | slice 0.92%, top 1.07% | `slice-route-8`, `top-eco-20a` |
 | coverage | 90% of lines and branches a level | 100% lines and branches at both levels | `cov-top`, `cov-slice` at 676dfd9 |
-| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 checks pass); top 28 checks pass and `levels` fails, since the slice's run was remade alongside it (see the run record); register clock pin slew at TT 35.3 ps against 60 | `slice-route-8`, `top-eco-20a` |
+| sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (29 checks pass); flat timing's port register arrivals and the slice port rebudget open in `signoff/pending`; register clock pin slew at TT 35.3 ps against 60 | `slice-route-8`, `top-eco-20a` |
 
 Open misses stand in `signoff/pending` with their figures.
 
